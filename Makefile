@@ -8,6 +8,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include flow/tif_top/top.mk
 include mk/own_checks.mk
+-include mk/flat_timing.mk
 include tests/cases/floorplan.mk
 include mk/handoff.mk
 
@@ -24,8 +25,8 @@ check-model:
 	$(PYTHON) tests/test_model.py
 
 signoff-function:
-	$(SIGNOFF) run signoff/tif_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_function
-	$(SIGNOFF) run signoff/tif_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile_function
+	$(SIGNOFF) run signoff/tif_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_top_function
+	$(SIGNOFF) run signoff/tif_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_tile_function
 
 signoff-mutants:
 	$(SIGNOFF) run signoff/tif_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_mutants
@@ -72,12 +73,78 @@ check-placed-fault: $(BUILD)/tif_tile/5_place.odb
 signoff/tif_top_bumps.toml: $(BUILD)/tif_top/power_sources.toml
 	cp $< $@
 
-# every level from RTL to GDS, then sign-off and the project's own checks on the final netlists
-.PHONY: signoff
+# every level from RTL to GDS, then sign-off and the project's own checks on the final databases
+# Every step runs even when an earlier check fails, and the target fails unless each signoff run
+# says SIGNOFF PASS and each own check passes. The summary is build/signoff/summary.txt.
+SIGNOFF_TILE_VIEWS = TILE_VIEWS=$(BUILD)/tif_tile/views TILE_GDS=$(BUILD)/tif_tile/11_eco.gds
+SHIFT_POWER = -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+FINAL_NETLISTS = NETLIST=$(BUILD)/tif_top/11_eco.v TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v
+SIGNOFF_STEPS = signoff-tile signoff-tile-shift signoff-top signoff-top-shift check-layout-tif_tile \
+  check-layout-tif_top check-flat-timing-final check-four-state-final check-scan-shift-final
+
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+
 signoff:
+	@mkdir -p $(BUILD)/signoff
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory signoff-build || exit 1; \
+	  echo "build to GDS $$(( $$(date +%s) - start )) s" > $(BUILD)/signoff/summary.txt; \
+	  failed=0; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    step_start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$step $$result $$(( $$(date +%s) - step_start )) s" >> $(BUILD)/signoff/summary.txt; \
+	  done; \
+	  echo "total $$(( $$(date +%s) - start )) s, $$failed steps failed" >> $(BUILD)/signoff/summary.txt; \
+	  cat $(BUILD)/signoff/summary.txt; \
+	  [ $$failed -eq 0 ]
+
+signoff-build:
 	$(MAKE) tif_tile-eco tif_tile-views
-	$(MAKE) tif_top-final TILE_VIEWS=$(BUILD)/tif_tile/views TILE_GDS=$(BUILD)/tif_tile/11_eco.gds
-	$(SIGNOFF) run signoff/tif_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tif_tile
-	$(SIGNOFF) run signoff/tif_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tif_top
+	$(MAKE) tif_top-eco $(SIGNOFF_TILE_VIEWS)
+
+signoff-tile:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/tif_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tif_tile \
+	  > $(BUILD)/signoff/tif_tile.log 2>&1; tail -3 $(BUILD)/signoff/tif_tile.log
+	tail -1 $(BUILD)/signoff/tif_tile.log | grep -q '^SIGNOFF PASS'
+
+signoff-tile-shift:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/tif_tile.toml --only power,ir $(SHIFT_POWER) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/tif_tile_shift > $(BUILD)/signoff/tif_tile_shift.log 2>&1; \
+	  tail -3 $(BUILD)/signoff/tif_tile_shift.log
+	! grep -E '^ *(FAIL|ERROR)|SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_tile_shift.log
+
+signoff-top:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/tif_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tif_top \
+	  > $(BUILD)/signoff/tif_top.log 2>&1; tail -3 $(BUILD)/signoff/tif_top.log
+	tail -1 $(BUILD)/signoff/tif_top.log | grep -q '^SIGNOFF PASS'
+
+signoff-top-shift:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/tif_top.toml --only power,ir $(SHIFT_POWER) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/tif_top_shift > $(BUILD)/signoff/tif_top_shift.log 2>&1; \
+	  tail -3 $(BUILD)/signoff/tif_top_shift.log
+	! grep -E '^ *(FAIL|ERROR)|SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_top_shift.log
+
+# floorplan, SLVT, layer, pin-side and chain targets on the final databases, the tile first
+# because the top's chain balance reads the tile's chain lengths
+check-layout-%:
+	@mkdir -p $(BUILD)/check
+	LEVEL=$* ODB=$(BUILD)/$*/11_eco.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/check/$*_final.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SKIP)' $(BUILD)/check/$*_final.log; exit $$status
+
+check-flat-timing-final:
+	$(MAKE) --no-print-directory check-flat-timing TOP_NETLIST=$(BUILD)/tif_top/11_eco.v \
+	  TOP_SPEF=$(BUILD)/tif_top/11_eco.spef TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v TILE_SPEF=$(BUILD)/tif_tile/11_eco.spef
+
+check-four-state-final:
 	$(MAKE) --no-print-directory check-four-state LEVEL=tif_tile NETLIST=$(BUILD)/tif_tile/11_eco.v
+	$(MAKE) --no-print-directory check-four-state LEVEL=tif_top $(FINAL_NETLISTS)
+
+check-scan-shift-final:
 	$(MAKE) --no-print-directory check-scan-shift LEVEL=tif_tile NETLIST=$(BUILD)/tif_tile/11_eco.v
+	$(MAKE) --no-print-directory check-scan-shift LEVEL=tif_top $(FINAL_NETLISTS)

@@ -84,6 +84,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
+# In shift, the functional ports are timed on the top's phase as well, as the shift mode
+# times them. Without these budgets no repair sees the ring outputs' hold in shift.
+set scan [at_mean_arrival scan_clk0]
+set functional_inputs [get_ports {inv_valid inv_data[*] fill_valid[*] fill_data[*] ring_in_data[*] ring_in_frame}]
+set functional_outputs [get_ports {inv_ready fill_ready target_valid target_cores[*] target_tag[*] ring_out_data[*] ring_out_frame}]
+set_input_delay {*}$scan -max 2500 -add_delay $functional_inputs
+set_input_delay {*}$scan -min 0 -add_delay $functional_inputs
+set_output_delay {*}$scan -max 2500 -add_delay $functional_outputs
+set_output_delay {*}$scan -min 0 -add_delay $functional_outputs
+
 # test_mode and scan_en are static in each mode, so they get no clock and no hold check.
 # Timed from scan_clk0 they would meet the later phases of tile pairs 1 to 3 and take over
 # setup repair. They are bounded to half a scan period instead, which covers the tile's own

@@ -13,7 +13,7 @@ read_sdc constraints/${level}_flow.sdc
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer
+  -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_sink_args
 estimate_parasitics -placement
 detailed_placement
 

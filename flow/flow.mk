@@ -152,48 +152,45 @@ endef
 FLOW_LATE_STAGES = 6_cts 7_grt 8_drt 9_final
 $(foreach stage,$(FLOW_LATE_STAGES),$(eval $(call flow_stage_report,$(stage))))
 
-# ECO on the routed tile
+# ECO on a routed level
 # Cells on the setup paths that still miss at SS after routing go to SLVT, whose cells
 # share the LVT footprints, so the routed wires and the SPEF stay as they are.
-$(BUILD)/tif_tile/10_eco.hash: $(BUILD)/tif_tile/9_final.odb FORCE
-	$(call flow_stamp,$@,$< $(BUILD)/tif_tile/9_final.spef flow/eco_vt.tcl constraints/tif_tile_func.sdc \
-	  $(call flow_open,tif_tile))
+$(BUILD)/%/10_eco.hash: $(BUILD)/%/9_final.odb FORCE
+	$(call flow_stamp,$@,$< $(BUILD)/$*/9_final.spef flow/eco_vt.tcl constraints/$*_func.sdc \
+	  $(call flow_open,$*))
 
-$(BUILD)/tif_tile/10_eco.odb $(BUILD)/tif_tile/10_eco.def $(BUILD)/tif_tile/10_eco.v &: $(BUILD)/tif_tile/10_eco.hash
-	$(call flow_run,tif_tile,10_eco,$(OPENROAD) -no_init -exit flow/eco_vt.tcl)
+$(BUILD)/%/10_eco.odb $(BUILD)/%/10_eco.def $(BUILD)/%/10_eco.v &: $(BUILD)/%/10_eco.hash
+	$(call flow_run,$*,10_eco,$(OPENROAD) -no_init -exit flow/eco_vt.tcl)
 
-$(BUILD)/tif_tile/10_eco.gds: FLOW_FLAVOURS = L SL
-$(BUILD)/tif_tile/10_eco.gds: $(BUILD)/tif_tile/10_eco.def
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-	  --output $(BUILD)/tif_tile/klayout.lyt --lef-files $(call flow_lefs,tif_tile) --reference-dir $(BUILD)/tif_tile
-	$(call flow_run,tif_tile,10_gds,$(KLAYOUT) -zz -rd design_name=tif_tile -rd in_def=$< \
-	  -rd in_files="$(call flow_gds,tif_tile)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(BUILD)/tif_tile/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
-
-$(BUILD)/tif_tile/10_eco.png: FLOW_FLAVOURS = L SL
-$(BUILD)/tif_tile/10_eco.png: $(BUILD)/tif_tile/10_eco.def scripts/layout_image.py
-	$(call flow_run,tif_tile,10_image,$(KLAYOUT) -b -r scripts/layout_image.py -rd def_file=$< -rd png_file=$@ \
-	  -rd lefs="$(foreach lef,$(call flow_lefs,tif_tile),$(abspath $(lef)))")
+$(BUILD)/%/10_eco.png: FLOW_FLAVOURS = L SL
+$(BUILD)/%/10_eco.png: $(BUILD)/%/10_eco.def scripts/layout_image.py
+	$(call flow_run,$*,10_image,$(KLAYOUT) -b -r scripts/layout_image.py -rd def_file=$< -rd png_file=$@ \
+	  -rd lefs="$(foreach lef,$(call flow_lefs,$*),$(abspath $(lef)))")
 
 # The few loads that still see too slow an edge get a buffer of their own, and only the
 # changed nets are routed again.
-$(BUILD)/tif_tile/11_eco.hash: $(BUILD)/tif_tile/10_eco.odb FORCE
-	$(call flow_stamp,$@,$< $(BUILD)/tif_tile/9_final.spef flow/eco_slew.tcl constraints/tif_tile_func.sdc \
-	  $(call flow_open,tif_tile))
+$(BUILD)/%/11_eco.hash: $(BUILD)/%/10_eco.odb FORCE
+	$(call flow_stamp,$@,$< $(BUILD)/$*/9_final.spef flow/eco_slew.tcl constraints/$*_func.sdc \
+	  $(call flow_open,$*))
 
-$(BUILD)/tif_tile/11_eco.odb $(BUILD)/tif_tile/11_eco.def $(BUILD)/tif_tile/11_eco.v $(BUILD)/tif_tile/11_eco.spef &: \
-    $(BUILD)/tif_tile/11_eco.hash
-	$(call flow_run,tif_tile,11_eco,$(OPENROAD) -no_init -exit flow/eco_slew.tcl)
+$(BUILD)/%/11_eco.odb $(BUILD)/%/11_eco.def $(BUILD)/%/11_eco.v $(BUILD)/%/11_eco.spef &: \
+    $(BUILD)/%/11_eco.hash
+	$(call flow_run,$*,11_eco,$(OPENROAD) -no_init -exit flow/eco_slew.tcl)
 
-$(BUILD)/tif_tile/11_eco.gds: FLOW_FLAVOURS = L SL
-$(BUILD)/tif_tile/11_eco.gds: $(BUILD)/tif_tile/11_eco.def
+$(BUILD)/%/11_eco.gds: FLOW_FLAVOURS = L SL
+$(BUILD)/%/11_eco.gds: $(BUILD)/%/11_eco.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-	  --output $(BUILD)/tif_tile/klayout.lyt --lef-files $(call flow_lefs,tif_tile) --reference-dir $(BUILD)/tif_tile
-	$(call flow_run,tif_tile,11_gds,$(KLAYOUT) -zz -rd design_name=tif_tile -rd in_def=$< \
-	  -rd in_files="$(call flow_gds,tif_tile)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(BUILD)/tif_tile/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	  --output $(BUILD)/$*/klayout.lyt --lef-files $(call flow_lefs,$*) --reference-dir $(BUILD)/$*
+	$(call flow_run,$*,11_gds,$(KLAYOUT) -zz -rd design_name=$(call flow_key,$*,top) -rd in_def=$< \
+	  -rd in_files="$(call flow_gds,$*)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/$*/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 
-tif_tile-eco: $(BUILD)/tif_tile/11_eco.gds $(BUILD)/tif_tile/10_eco.png ;
+$(BUILD)/%/11_eco.png: FLOW_FLAVOURS = L SL
+$(BUILD)/%/11_eco.png: $(BUILD)/%/11_eco.def scripts/layout_image.py
+	$(call flow_run,$*,11_image,$(KLAYOUT) -b -r scripts/layout_image.py -rd def_file=$< -rd png_file=$@ \
+	  -rd lefs="$(foreach lef,$(call flow_lefs,$*),$(abspath $(lef)))")
+
+%-eco: $(BUILD)/%/11_eco.gds $(BUILD)/%/11_eco.png ;
 
 # block views, one corner a session, the slow one last because it also writes the LEF
 # The tile's views come from its last ECO database and its SPEF.
@@ -228,6 +225,7 @@ FLOW_FILES = 1_synth.hash 1_synth.v 2_floorplan.hash 2_floorplan.odb 3_pdn.hash 
   6_cts.hash 6_cts.odb 7_grt.hash 7_grt.odb 8_drt.hash 8_drt.odb 8_drt.spef \
   9_final.hash 9_final.odb 9_final.def 9_final.v 9_final.spef 9_final.gds 9_final.png \
   $(foreach stage,$(FLOW_LATE_STAGES),$(stage)_report.hash reports/$(stage)_timing.txt)
-.SECONDARY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(BUILD)/$(level)/,$(FLOW_FILES))) \
-  $(BUILD)/tif_tile/views.hash $(addprefix $(BUILD)/tif_tile/,10_eco.hash 10_eco.odb 10_eco.def 10_eco.v 10_eco.gds \
-  11_eco.hash 11_eco.odb 11_eco.def 11_eco.v 11_eco.spef 11_eco.gds)
+FLOW_ECO_FILES = 10_eco.hash 10_eco.odb 10_eco.def 10_eco.v 11_eco.hash 11_eco.odb 11_eco.def 11_eco.v \
+  11_eco.spef 11_eco.gds
+.SECONDARY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(BUILD)/$(level)/,$(FLOW_FILES) $(FLOW_ECO_FILES))) \
+  $(BUILD)/tif_tile/views.hash

@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 # Cell area only grows after placement (clock tree, hold buffers, resizing), so a placed
 # database above the routed utilization target has already missed it.
 set utilization_max 58.0
+set slvt_max 25.0
 set aspect_min 1.3
 set aspect_max 1.7
 set column_pitch_target 100.0
@@ -126,8 +127,10 @@ proc is_scan_name {name} {
   return [expr {[string match scan_in* $name] || [string match scan_out* $name]}]
 }
 
+# hold repair puts delay cells (HB) on the scan paths of a routed level
 proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
 
 # nets reached from a net through buffers, either way, since the flow buffers the ports
@@ -190,6 +193,31 @@ check utilization {
   list [expr {$percent <= $utilization_max}] \
     [format "%.1f%% of %.0f um2 free core (%.0f um2 of cells and taps), at most %.0f%%" \
       $percent $free_area $cell_area $utilization_max]
+}
+
+# SLVT share of the logic cells
+# Fillers, decaps and taps carry no logic and are left out of both counts.
+check slvt_share {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"
+        || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  if {$cells == 0} {
+    error "no logic cells"
+  }
+  set percent [expr {100.0 * $slvt / $cells}]
+  list [expr {$percent <= $slvt_max}] [format "%d of %d logic cells SLVT, %.1f%% (at most %.0f%%)" \
+    $slvt $cells $percent $slvt_max]
 }
 
 # aspect ratio of the tile

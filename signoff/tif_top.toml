@@ -3,6 +3,10 @@ design = "designs/tif_top.json"
 
 # the routed tile's views; CI's early run points them at the placed tile's abstract
 [vars]
+power_mode = "func"
+power_run = "test=virus"
+power_from = "window_start_ns"
+power_to = "window_end_ns"
 tile_views = "build/tif_tile/views"
 tile_gds = "build/tif_tile/11_eco.gds"
 
@@ -52,7 +56,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched by location after global placement"
 
+# Power and IR are taken on the power virus in functional mode. The shift workload is run
+# with -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns
+# -D power_to=shift_end_ns (make signoff does both).
 [power]
-workload = "test=virus"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -1851,6 +1851,7 @@ module tif_tb;
 
   task automatic test_shift();
     logic [PAGE_BITS-1:0] page;
+    realtime shift_start;
     bring_up();
     flush_all();
 
@@ -1867,7 +1868,11 @@ module tif_tb;
     #5;
     scan_running = 1'b1;
     shift_active = 1'b1;
+    // the power window opens once every chain (at most 300 flops) holds alternating data
+    shift_start = $realtime;
     #(SCAN_PERIOD * 400);
+    $display("FIGURE shift_start_ns %0d", longint'(shift_start + SCAN_PERIOD * 300));
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
     shift_active = 1'b0;
     scan_running = 1'b0;
     #10;

@@ -79,12 +79,18 @@ set sync_first_stage *sync_stage1*
 
 # placement, clock tree and routing
 # Setup, hold and slew are repaired on estimated wires. The routed top read up to 28 ps
-# worse in hold and 12% over in slew on the long return wires, so the repairs keep margins.
+# worse in hold and 14% over in slew on the long return wires (one D pin at 325.9 ps
+# against 320), so the repairs keep margins.
 set place_density 0.60
+
+# The register tree's leaf buffers drove clusters of up to 15 flops spread along the
+# spine, and six clock pins saw 63.7 ps at TT against the 60 ps limit. Smaller and
+# tighter clusters shorten the leaf nets.
+set cts_sink_args {-sink_clustering_size 10 -sink_clustering_max_diameter 30}
 set setup_margin 0
 set cts_setup_margin 50
 set grt_setup_margin 50
-set slew_margin 35
+set slew_margin 45
 set hold_margin 30
 set min_routing_layer M2
 set max_routing_layer M7

@@ -67,7 +67,7 @@ $(BUILD)/tif_top/5_place.png: $(BUILD)/tif_top/5_report.hash
 TILE_GDS ?= $(BUILD)/tif_tile/9_final.gds
 tif_top_LEFS = $(TILE_VIEWS)/tif_tile.lef
 tif_top_GDS = $(TILE_GDS)
-$(BUILD)/tif_top/9_final.gds: $(TILE_GDS)
+$(BUILD)/tif_top/9_final.gds $(BUILD)/tif_top/11_eco.gds: $(TILE_GDS)
 
 tif_top-abstract: $(tile_views) ;
 tif_top-grt: $(BUILD)/tif_top/5_grt.odb $(BUILD)/tif_top/power_sources.toml $(BUILD)/tif_top/5_place.png ;

@@ -1,6 +1,7 @@
 # A copy of a placed database with a fault that check_floorplan must name. At the tile a
 # request pin is moved to the south edge. At the top tile 3 is moved 3 um east and a
-# request pin is moved to the north edge.
+# request pin is moved to the north edge. At both levels every third logic cell that
+# has an SLVT twin takes it, a third of the cells against the 25% limit.
 source flow/platform.tcl
 source flow/$::env(LEVEL)/settings.tcl
 read_db $::env(ODB)
@@ -27,6 +28,19 @@ if {$::env(LEVEL) eq "tif_tile"} {
   $tile setPlacementStatus FIRM
   place_pin -pin_name [find_port "inv_data\[5\]"] -layer M5 -force_to_die_boundary \
     -location [list 30.0 [ord::dbu_to_microns [$die yMax]]] -pin_size {0.024 0.2}
+}
+
+read_lef [cell_lef SL]
+set db [ord::get_db]
+set index 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match DECAP* $name] || [string match FILL* $name] || [string match TAPCELL* $name]} {
+    continue
+  }
+  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin] && [incr index] % 3 == 0} {
+    $inst swapMaster [$db findMaster $twin]
+  }
 }
 
 write_db $::env(OUT)
