@@ -60,9 +60,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Each chain starts on clk flops. The last chain of every tile and of the top ends
 # on ring flops, so its scan_out is timed on ring_clk.
 # scan_in reaches only SI pins, which the flops ignore in this mode, so it gets a short
-# 100 ps budget counted from the clock pin rather than from the registers. That leaves
-# room for the shift hold buffers ahead of the tiles of pairs 1 to 3, whose scan clocks
-# reach them up to 330 ps after the pin.
+# 100 ps budget.
 set tile_chains [llength [get_pins {u_tile_0/scan_in[*]}]]
 set chains [llength [get_ports {scan_out[*]}]]
 set ring_ends {}
@@ -70,8 +68,8 @@ for {set tile 0} {$tile < 8} {incr tile} {
   lappend ring_ends [expr {$tile * $tile_chains + $tile_chains - 1}]
 }
 lappend ring_ends [expr {$chains - 1}]
-set_input_delay -clock clk -max 100 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [get_ports "scan_out\[$chain\]"]
   if {$chain in $ring_ends} {

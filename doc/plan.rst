@@ -255,7 +255,7 @@ edges facing the spine between the rows.
    * - Item
      - Placement
    * - tile outline
-     - 90 x 62 um (1.45:1), spine edge north in the tile's own coordinates
+     - 90 x 66.69 um (1.35:1), spine edge north in the tile's own coordinates
    * - column of tile k
      - k / 2, at x = 55 + 100 x column um, a pitch of twice the bump pitch
    * - row of tile k
@@ -342,6 +342,12 @@ height then lies between 61 and 70 um. The aspect limit of 1.3 caps it at about 
 is also the tallest tile that a 150 um die holds with the 12 um spine. A tile at the top of the range would
 therefore need a smaller ``ENTRIES`` or a higher utilization, and ``ENTRIES`` is set at the first
 synthesis to come nearest 25,000 cells per tile.
+
+The outline was fixed from the first routed tile. At 90 x 62.1 um its cells and taps took 3,205 um2 of a
+5,263 um2 core, 60.9%. A core of 3,205 / 0.58 = 5,526 um2 or more meets the target. The tile is now 66.69 um
+high (247 rows), which gives a core of 87.84 x 64.53 um (5,668 um2, 56.5% at the same cell area) and is
+the tallest row count that fits two rows of tiles and the spine in the 150 um die
+(2 x (66.69 + 2.16) + 12 = 149.7 um).
 
 Pins
 ~~~~

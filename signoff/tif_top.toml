@@ -9,16 +9,19 @@ power_from = "window_start_ns"
 power_to = "window_end_ns"
 tile_views = "build/tif_tile/views"
 tile_gds = "build/tif_tile/11_eco.gds"
+# the tile's own run, whose power each copy adds; the shift workload names the tile's shift run
+tile_report = "build/signoff/tif_tile"
 
 [files]
 synth = "build/tif_top/1_synth.v"
-odb = "build/tif_top/9_final.odb"
-gds = "build/tif_top/9_final.gds"
+odb = "build/tif_top/11_eco.odb"
+gds = "build/tif_top/11_eco.gds"
 
 [[macro]]
 name = "tif_tile"
 lef = "$tile_views/tif_tile.lef"
 gds = "$tile_gds"
+report = "$tile_report"
 lib = { slow = "$tile_views/tif_tile_SS.lib", typical = "$tile_views/tif_tile_TT.lib", fast = "$tile_views/tif_tile_FF.lib" }
 
 [[mode]]

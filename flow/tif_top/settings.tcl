@@ -87,6 +87,10 @@ set place_density 0.60
 # spine, and six clock pins saw 63.7 ps at TT against the 60 ps limit. Smaller and
 # tighter clusters shorten the leaf nets.
 set cts_sink_args {-sink_clustering_size 10 -sink_clustering_max_diameter 30}
+
+# leaf nets that the tree leaves longer than this get a buffer of their own
+set clock_leaf_reach 40.0
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set setup_margin 0
 set cts_setup_margin 50
 set grt_setup_margin 50
