@@ -77,7 +77,7 @@ signoff/tif_top_bumps.toml: $(BUILD)/tif_top/power_sources.toml
 # Every step runs even when an earlier check fails, and the target fails unless each signoff run
 # says SIGNOFF PASS and each own check passes. The summary is build/signoff/summary.txt.
 SIGNOFF_TILE_VIEWS = TILE_VIEWS=$(BUILD)/tif_tile/views TILE_GDS=$(BUILD)/tif_tile/11_eco.gds
-SHIFT_POWER = -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+TILE_SHIFT_POWER = -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 FINAL_NETLISTS = NETLIST=$(BUILD)/tif_top/11_eco.v TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v
 SIGNOFF_STEPS = signoff-tile signoff-tile-shift signoff-top signoff-top-shift check-layout-tif_tile \
   check-layout-tif_top check-flat-timing-final check-four-state-final check-scan-shift-final
@@ -111,10 +111,10 @@ signoff-tile:
 
 signoff-tile-shift:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/tif_tile.toml --only power,ir $(SHIFT_POWER) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/tif_tile.toml --only power,ir $(TILE_SHIFT_POWER) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/tif_tile_shift > $(BUILD)/signoff/tif_tile_shift.log 2>&1; \
 	  tail -3 $(BUILD)/signoff/tif_tile_shift.log
-	! grep -E '^ *(FAIL|ERROR)|SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_tile_shift.log
+	! grep -E '^(FAIL|ERROR|OPEN) |SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_tile_shift.log
 
 signoff-top:
 	@mkdir -p $(BUILD)/signoff
@@ -122,12 +122,17 @@ signoff-top:
 	  > $(BUILD)/signoff/tif_top.log 2>&1; tail -3 $(BUILD)/signoff/tif_top.log
 	tail -1 $(BUILD)/signoff/tif_top.log | grep -q '^SIGNOFF PASS'
 
-signoff-top-shift:
+# Each tile adds the power of its own shift run, which the generated signoff/tif_top_shift.toml
+# carries.
+signoff/tif_top_shift.toml: $(BUILD)/signoff/tif_tile_shift/report.json scripts/shift_power_config.py
+	$(PYTHON) scripts/shift_power_config.py --report $< --out $@
+
+signoff-top-shift: signoff/tif_top_shift.toml
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/tif_top.toml --only power,ir $(SHIFT_POWER) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/tif_top.toml --only power,ir -D power_mode=shift -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/tif_top_shift > $(BUILD)/signoff/tif_top_shift.log 2>&1; \
 	  tail -3 $(BUILD)/signoff/tif_top_shift.log
-	! grep -E '^ *(FAIL|ERROR)|SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_top_shift.log
+	! grep -E '^(FAIL|ERROR|OPEN) |SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_top_shift.log
 
 # floorplan, SLVT, layer, pin-side and chain targets on the final databases, the tile first
 # because the top's chain balance reads the tile's chain lengths

@@ -17,7 +17,7 @@ The views are built by make from a clean checkout. ``make handoff`` copies them 
 the routed tile's views, which are not the default of the top's flow (the abstract of the placed tile),
 so the hand-off is made with::
 
-   make handoff TILE_VIEWS=build/tif_tile/views
+   make handoff TILE_VIEWS=build/tif_tile/views TILE_GDS=build/tif_tile/11_eco.gds
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +29,16 @@ so the hand-off is made with::
      - Make target
    * - GDS
      - ``tif_tile.gds``, ``tif_top.gds``
-     - ``def2stream.py`` from ``9_final.def``
-     - ``tif_tile-final``, ``tif_top-final``
+     - ``def2stream.py`` from ``11_eco.def``
+     - ``tif_tile-eco``, ``tif_top-eco``
    * - netlist
      - ``tif_tile.v``, ``tif_top.v``
-     - ``flow/final.tcl``
-     - ``tif_tile-final``, ``tif_top-final``
+     - ``flow/eco_slew.tcl``
+     - ``tif_tile-eco``, ``tif_top-eco``
    * - parasitics
      - ``tif_tile.spef``, ``tif_top.spef``
-     - ``flow/final.tcl``
-     - ``tif_tile-final``, ``tif_top-final``
+     - ``flow/eco_slew.tcl``
+     - ``tif_tile-eco``, ``tif_top-eco``
    * - abstract
      - ``tif_tile.lef``
      - ``flow/abstract.tcl``
@@ -56,8 +56,9 @@ so the hand-off is made with::
      - ``scripts/pin_order.tcl``
      - ``handoff``
    * - IR reports
-     - ``ir/LEVEL/VDD.log``, ``VSS.log`` and the ``*.voltage.csv`` maps
-     - ``signoff run signoff/LEVEL.toml``
+     - ``ir/LEVEL/VDD.log``, ``VSS.log`` and the ``*.voltage.csv`` maps for the power virus, and the same
+       in ``ir/LEVEL_shift/`` for the shift workload
+     - ``make signoff``
      - ``handoff-ir``
 
 The top's GDS contains the tile's GDS. The top's netlist instantiates ``tif_tile`` as a cell and the top's
@@ -70,8 +71,8 @@ occupied layers bloated.
 
 The pin order lists one pin per line with its order, edge, layer and the x and y of its centre in um. The
 west and east edges run from south to north and the north and south edges from west to east.
-``make handoff-ir`` copies the IR reports of the last sign-off run of each level from
-``build/signoff/LEVEL/ir/`` and fails for a level that has none.
+``make handoff-ir`` copies the IR reports of the last sign-off runs of each level from
+``build/signoff/LEVEL/ir/`` and ``build/signoff/LEVEL_shift/ir/`` and fails for a run that is missing.
 
 Top floorplan
 -------------

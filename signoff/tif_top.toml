@@ -1,16 +1,14 @@
-include = ["signoff/tif_top.limits.toml", "signoff/tif_top_bumps.toml"]
+include = ["signoff/tif_top.limits.toml", "signoff/tif_top_bumps.toml", "signoff/tif_top_$power_mode.toml"]
 design = "designs/tif_top.json"
 
-# the routed tile's views; CI's early run points them at the placed tile's abstract
 [vars]
+# the power workload: func (the power virus) or shift (-D power_mode=shift)
 power_mode = "func"
-power_run = "test=virus"
-power_from = "window_start_ns"
-power_to = "window_end_ns"
+# the routed tile's views; CI's early run points them at the placed tile's abstract
 tile_views = "build/tif_tile/views"
 tile_gds = "build/tif_tile/11_eco.gds"
-# the tile's own run, whose power each copy adds; the shift workload names the tile's shift run
-tile_report = "build/signoff/tif_tile"
+# the tile's own whole run, whose power each copy adds in the functional workload
+tile_report = "build/signoff/tif_tile/report.json"
 
 [files]
 synth = "build/tif_top/1_synth.v"
@@ -59,11 +57,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched by location after global placement"
 
-# Power and IR are taken on the power virus in functional mode. The shift workload is run
-# with -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns
-# -D power_to=shift_end_ns (make signoff does both).
-[power]
-mode = "$power_mode"
-workload = "$power_run"
-from_ns = "$power_from"
-to_ns = "$power_to"

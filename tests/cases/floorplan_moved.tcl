@@ -1,5 +1,5 @@
 # A copy of a placed database with a fault that check_floorplan must name. At the tile a
-# request pin is moved to the south edge. At the top tile 3 is moved 3 um east and a
+# request pin is moved to the south edge and another one up to M7. At the top tile 3 is moved 3 um east and a
 # request pin is moved to the north edge. At both levels every third logic cell that
 # has an SLVT twin takes it, a third of the cells against the 25% limit.
 source flow/platform.tcl
@@ -20,6 +20,8 @@ proc find_port {name} {
 if {$::env(LEVEL) eq "tif_tile"} {
   place_pin -pin_name [find_port "req_data\[0\]"] -layer M3 -force_to_die_boundary \
     -location [list 20.0 [ord::dbu_to_microns [$die yMin]]] -pin_size {0.018 0.2}
+  place_pin -pin_name [find_port "req_data\[1\]"] -layer M7 -force_to_die_boundary \
+    -location [list 30.0 [ord::dbu_to_microns [$die yMax]]] -pin_size {0.032 0.2}
 } else {
   set tile [$block findInst u_tile_3]
   lassign [$tile getLocation] x y
