@@ -70,6 +70,14 @@ for {set tile 0} {$tile < 8} {incr tile} {
 lappend ring_ends [expr {$chains - 1}]
 set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+
+# The tiles of pairs 1 to 3 take their scan data through up to 460 ps of hold buffers, which
+# shift mode needs because those tiles' scan clocks arrive late. In this mode scan_en is held
+# at 0, and every scan flop (SDFH) then loads D whatever SI holds, so scan_in reaches no
+# flop's state. Its setup check is therefore moved out by one cycle, and the hold check stays
+# on the launching edge.
+set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [get_ports "scan_out\[$chain\]"]
   if {$chain in $ring_ends} {
