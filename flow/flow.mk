@@ -225,7 +225,7 @@ FLOW_FILES = 1_synth.hash 1_synth.v 2_floorplan.hash 2_floorplan.odb 3_pdn.hash 
   6_cts.hash 6_cts.odb 7_grt.hash 7_grt.odb 8_drt.hash 8_drt.odb 8_drt.spef \
   9_final.hash 9_final.odb 9_final.def 9_final.v 9_final.spef 9_final.gds 9_final.png \
   $(foreach stage,$(FLOW_LATE_STAGES),$(stage)_report.hash reports/$(stage)_timing.txt)
-FLOW_ECO_FILES = 10_eco.hash 10_eco.odb 10_eco.def 10_eco.v 11_eco.hash 11_eco.odb 11_eco.def 11_eco.v \
-  11_eco.spef 11_eco.gds
+FLOW_ECO_FILES = 10_eco.hash 10_eco.odb 10_eco.def 10_eco.v 10_eco.png 11_eco.hash 11_eco.odb 11_eco.def \
+  11_eco.v 11_eco.spef 11_eco.gds 11_eco.png
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(addprefix $(BUILD)/$(level)/,$(FLOW_FILES) $(FLOW_ECO_FILES))) \
   $(BUILD)/tif_tile/views.hash

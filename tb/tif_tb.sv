@@ -1843,9 +1843,19 @@ module tif_tb;
     end
   end
 
+  // Outside shift, scan_in carries noise, which no flop may take while scan_en is low. The
+  // functional constraints check scan_in's setup a cycle late on that ground.
+  logic [SCAN_CHAINS-1:0] scan_noise = '0;
+
+  always @(negedge clk) begin
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      scan_noise[chain] <= 1'($urandom_range(1));
+    end
+  end
+
   always_comb begin
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-      scan_in[chain] = test_mode & (chain[0] ^ shift_parity[chain_phase(chain)]);
+      scan_in[chain] = test_mode ? chain[0] ^ shift_parity[chain_phase(chain)] : scan_noise[chain];
     end
   end
 
