@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Inverurie-TIF is handed to the chip as two hardened levels. The tile ``tif_tile`` is a logic-only block
-of 90 x 66.69 um. The top ``tif_top`` is a block of 450 x 150 um that holds eight instances of the tile
+of 90 x 65.61 um. The top ``tif_top`` is a block of 450 x 150 um that holds eight instances of the tile
 (``u_tile_0`` to ``u_tile_7``) with the intake, the fill router, the spine, the collector and the reset
 synchronizers. The chip places ``tif_top`` as one block, connects its west edge to the fabric and feeds
 it from the bump grid. What is seen at the ports is given in the
@@ -94,8 +94,8 @@ on a bump row and all tiles see the same bumps.
      - rounded up to the 50 um bump pitch
      - 450 um
    * - height needed
-     - 2 x (tile 66.69 + margin 2.16) + spine 12 um
-     - 149.70 um
+     - 2 x (tile 65.61 + margin 2.16) + spine 12 um
+     - 147.54 um
    * - die height
      - rounded up to an odd number of bump rows (3)
      - 150 um

@@ -255,7 +255,7 @@ edges facing the spine between the rows.
    * - Item
      - Placement
    * - tile outline
-     - 90 x 66.69 um (1.35:1), spine edge north in the tile's own coordinates
+     - 90 x 65.61 um (1.37:1), spine edge north in the tile's own coordinates
    * - column of tile k
      - k / 2, at x = 55 + 100 x column um, a pitch of twice the bump pitch
    * - row of tile k
@@ -344,10 +344,11 @@ therefore need a smaller ``ENTRIES`` or a higher utilization, and ``ENTRIES`` is
 synthesis to come nearest 25,000 cells per tile.
 
 The outline was fixed from the first routed tile. At 90 x 62.1 um its cells and taps took 3,205 um2 of a
-5,263 um2 core, 60.9%. A core of 3,205 / 0.58 = 5,526 um2 or more meets the target. The tile is now 66.69 um
-high (247 rows), which gives a core of 87.84 x 64.53 um (5,668 um2, 56.5% at the same cell area) and is
-the tallest row count that fits two rows of tiles and the spine in the 150 um die
-(2 x (66.69 + 2.16) + 12 = 149.7 um).
+5,263 um2 core, 60.9%. A core of 3,205 / 0.58 = 5,526 um2 or more meets the target. A tile 66.69 um high
+routed at 3,150 um2 (55.6%), but it left no rows at the top's die edges for the buffers of the tiles' scan
+ports, and the top's placement failed. The tile is now 65.61 um high (243 rows), with a core of
+87.84 x 63.45 um (5,573 um2, 56.5% at 3,150 um2). With the top's core margin at 1.08 um, four rows stay
+free between each tile row and the die edge.
 
 Pins
 ~~~~

@@ -32,7 +32,9 @@ set spine_width 12.0
 set channel_min 6.0
 set channel_max 12.0
 set edge_margin 2.16
-set core_margin 2.16
+# The tiles' scan ports face the die's north and south edges, and their port and hold
+# buffers need rows between the edge and the tiles, which a 1.08 um core margin leaves.
+set core_margin 1.08
 set tile_halo 1.08
 set tap_distance 25
 set tap_halo [list $tile_halo $tile_halo]
