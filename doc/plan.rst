@@ -244,7 +244,7 @@ whose measured cell area the tile outline is fixed at RTL freeze.
 Die and tiles
 ~~~~~~~~~~~~~
 
-The die is about 450 x 150 um. The west strip (x below 55 um) holds the intake, the fill router, the
+The die is about 450 x 150 um. The west strip (x below 51 um) holds the intake, the fill router, the
 collector, the reset synchronizers and the top's ports. The tiles sit in two rows of four with their pin
 edges facing the spine between the rows.
 
@@ -255,13 +255,13 @@ edges facing the spine between the rows.
    * - Item
      - Placement
    * - tile outline
-     - 90 x 65.61 um (1.37:1), spine edge north in the tile's own coordinates
+     - 94 x 62.37 um (1.51:1), spine edge north in the tile's own coordinates
    * - column of tile k
-     - k / 2, at x = 55 + 100 x column um, a pitch of twice the bump pitch
+     - k / 2, at x = 51 + 100 x column um, a pitch of twice the bump pitch
    * - row of tile k
      - south row for even k in orientation R0, north row for odd k in orientation MX
    * - channels between columns
-     - 10 um, at most 12 um
+     - 6 um, at most 12 um
    * - spine
      - the 12 um channel between the rows (y 69 to 81 um)
 
@@ -337,18 +337,19 @@ area is estimated from the cell count as follows.
    * - core area at 58%
      - 5,500 to 6,300 um2
 
-The width is held at 90 um so that the column pitch stays 100 um with a channel of at most 12 um. The
-height then lies between 61 and 70 um. The aspect limit of 1.3 caps it at about 69 um (6,230 um2), which
+The width was first held at 90 um so that the column pitch stays 100 um with a channel of at most 12 um.
+The height then lies between 61 and 70 um. The aspect limit of 1.3 caps it at about 69 um (6,230 um2), which
 is also the tallest tile that a 150 um die holds with the 12 um spine. A tile at the top of the range would
 therefore need a smaller ``ENTRIES`` or a higher utilization, and ``ENTRIES`` is set at the first
 synthesis to come nearest 25,000 cells per tile.
 
 The outline was fixed from the first routed tile. At 90 x 62.1 um its cells and taps took 3,205 um2 of a
-5,263 um2 core, 60.9%. A core of 3,205 / 0.58 = 5,526 um2 or more meets the target. A tile 66.69 um high
-routed at 3,150 um2 (55.6%), but it left no rows at the top's die edges for the buffers of the tiles' scan
-ports, and the top's placement failed. The tile is now 65.61 um high (243 rows), with a core of
-87.84 x 63.45 um (5,573 um2, 56.5% at 3,150 um2). With the top's core margin at 1.08 um, four rows stay
-free between each tile row and the die edge.
+5,263 um2 core, 60.9%. A core of 3,205 / 0.58 = 5,526 um2 or more meets the target. Taller tiles (66.69,
+65.61 and 64.53 um) left too little room between the tile rows and the die edge for the top's scan port
+buffers and for its power grid (PDN-0179 on M7 in strips under 3 um), so the tile grew in width instead. It
+is 94 x 62.37 um, with a core of 91.84 x 60.21 um (5,530 um2). The west strip shrinks to 51 um and the
+channels between columns to 6 um, which keeps the die at 450 um. A routed area of 3,150 to 3,205 um2 gives
+57.0 to 58.0%.
 
 Pins
 ~~~~

@@ -26,15 +26,13 @@ set bump_pad 16.0
 
 # floorplan
 set tile_pattern u_tile_*
-set west_strip 55.0
+set west_strip 51.0
 set column_pitch 100.0
 set spine_width 12.0
 set channel_min 6.0
 set channel_max 12.0
 set edge_margin 2.16
-# The tiles' scan ports face the die's north and south edges, and their port and hold
-# buffers need rows between the edge and the tiles, which a 1.08 um core margin leaves.
-set core_margin 1.08
+set core_margin 2.16
 set tile_halo 1.08
 set tap_distance 25
 set tap_halo [list $tile_halo $tile_halo]
