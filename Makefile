@@ -8,7 +8,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include flow/tif_top/top.mk
 include mk/own_checks.mk
--include mk/flat_timing.mk
+include mk/flat_timing.mk
 include tests/cases/floorplan.mk
 include mk/handoff.mk
 
@@ -144,7 +144,8 @@ check-layout-%:
 
 check-flat-timing-final:
 	$(MAKE) --no-print-directory check-flat-timing TOP_NETLIST=$(BUILD)/tif_top/11_eco.v \
-	  TOP_SPEF=$(BUILD)/tif_top/11_eco.spef TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v TILE_SPEF=$(BUILD)/tif_tile/11_eco.spef
+	  TOP_SPEF=$(BUILD)/tif_top/11_eco.spef TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v TILE_SPEF=$(BUILD)/tif_tile/11_eco.spef \
+	  FLAT_TIMING_SDC_func=constraints/tif_top_flat_func.sdc
 
 check-four-state-final:
 	$(MAKE) --no-print-directory check-four-state LEVEL=tif_tile NETLIST=$(BUILD)/tif_tile/11_eco.v

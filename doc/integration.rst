@@ -600,42 +600,6 @@ report ``build/tif_top/reports/6_scan_hold.txt``).
 Status
 ------
 
-The design is not signed off. The tile has been routed through fill and GDS, and the top through
-detailed route only.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Figure (ps)
-     - Tile, ``9_final``
-     - Top, ``8_drt``
-   * - functional setup WNS at SS
-     - -100.5
-     - -32.4
-   * - functional hold WNS at SS / FF
-     - 21.5 / 0.2
-     - 1.0 / 5.4
-   * - shift setup WNS at SS
-     - 1982.5
-     - 138.9
-   * - shift hold WNS at SS / FF
-     - -120.7 / -85.0
-     - -406.3 / -285.9
-   * - detailed-route markers
-     - 0
-     - 0
-
-The figures are from ``build/tif_tile/reports/9_final_timing.txt`` and
-``build/tif_top/reports/8_drt_timing.txt``. The top's run used the abstract of the placed tile, which has
-no clock tree, and its clock-tree stage had no scan hold step.
-
-A full sign-off of the routed tile (``build/signoff/tile_full/report.json``) ended in SIGNOFF FAIL. The
-function, equivalence, coverage, mutant, clock-tree, placement, grid and IR checks passed. Setup in
-functional mode at SS (-100.5 ps in the merge unit, from ``u_merge.fill_select_q`` to
-``u_merge.m1_extendable``), output hold at ``ring_out_frame`` in shift mode (-77 ps at SS), slew on 69
-pins, the detailed-route and DRC rule checks, two wires missing from the GDS, the latch and crossing
-listings and the run record failed.
-
-These items have not been run yet: the top's final stage, GDS, SPEF and IR analysis, the top's sign-off,
-the top on the routed tile's views, shift-mode IR at either level, and flat timing across the hierarchy.
+The design is not signed off. The results of the last ``make signoff`` run at each level, against every
+target, are in the README's table of targets, the open items with their figures in ``signoff/pending``,
+and the run records in ``runs/``.
