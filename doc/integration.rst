@@ -597,6 +597,50 @@ edge would be early at those tiles. The top places chains of ``HB4xp67_ASAP7_75t
 the tiles' ``scan_in`` pins, sized from the hold slack at SS and FF (``flow/tif_top/scan_hold.tcl``,
 report ``build/tif_top/reports/6_scan_hold.txt``).
 
+Own checks
+----------
+
+``signoff`` judges each level on its own. The project's scripts cover what it does not measure, and
+``make signoff`` runs them on the final databases after the sign-off runs. Each one fails on a missing
+input, and each has a case on which it was seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check (make target)
+     - What it judges
+     - Failing case
+   * - ``check-flat-timing``
+     - The routed top with its eight tiles in place, one OpenSTA session for each mode and corner (SS, TT,
+       FF). Each session reads both netlists, the top's SPEF and the tile's SPEF once for each instance
+       under its path, the corner's LVT and SLVT Liberty and the mode's SDC (``tif_top_flat_func.sdc``
+       adds the tiles' own ring_clk to clk crossings). ``flat_timing`` passes when no path between
+       registers has negative setup or hold slack, the tiles' internal paths included. Port paths are
+       listed and left to the top's sign-off run, whose budgets count from the top's own registers.
+       ``port_skew`` finds by tracing every register on a path through a tile pin and passes when each
+       one's clock insertion delay lies within 5% of the period of its clock's mean. Clock gates' enable
+       and test pins are left free, because OpenSTA passes no rising edge through a gate that
+       ``test_mode`` holds open.
+     - ``check-flat-timing-fault``: 445 ps of setup uncertainty on clk, and 150 ps on the net into
+       ``u_tile_3/clk``
+   * - ``check-layout-LEVEL`` (``scripts/check_floorplan.tcl``)
+     - Utilization of the routed level (cells and taps over the free core, at most 58%), SLVT share of the
+       logic cells (at most 25%), the tile's aspect ratio, pin sides and routing layers (tile signals to
+       M5, top signals to M7), tile orientation, column pitch, channel widths (at most 12 um), keep-outs,
+       the west pin order, every flop scanned, and chain lengths (at most 400 flops, within 5% over both
+       levels)
+     - ``check-floorplan-moved`` in CI: a moved pin, a pin on M7, a moved tile and a third of the cells
+       swapped to SLVT
+   * - ``check-four-state``
+     - Icarus simulation of a level's RTL or netlist from the unknown state of every flop at power-up, in
+       which no control output is unknown after reset
+     - ``check-four-state-fault`` in CI: a configuration shadow whose ready has no reset
+   * - ``check-scan-shift``
+     - Shifts a pattern through every chain of a level's netlist in shift mode and checks it at the
+       ``scan_out`` ports
+     - ``check-scan-shift-fault``: one flop's SI moved back by one place
+
 Status
 ------
 
