@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could show with a failing case.
 Rows R1 to R9 are those faults. A second review of the revised plan found the cases S1 to S4 by reading
-alone, and nothing was run for it. Every fix below is part of the specification. A covering run marked
+alone, and nothing was run for it. The floorplan change at RTL freeze (tile 94 x 62.37 um, west strip
+51 um, channels 6 um) was reviewed the same way by reading the requirements and the specification alone,
+and rows T1 to T4 are its findings. Every fix below is part of the specification. A covering run marked
 planned has not run yet. Results are those of the runs named: the bench and sign-off checks at commit 4a53d8d, the protocol
 models (``make model``) at commit 6153e51.
 
@@ -122,6 +124,33 @@ models (``make model``) at commit 6153e51.
      - The system contract forbids a fill after a flush until the flush has been accepted.
      - Message model with reordered messages, run ``message_fill_behind_flush`` fails as it must
        (``make model``).
+   * - T1
+     - The revised outline (94 x 62.37 um) holds 3,207 um2 at 58%, and the largest routed tile measured
+       3,205 um2. Hold fixing or an ECO of a few dozen cells then passes the target.
+     - medium
+     - Not taken yet. Two more rows (62.91 um) would hold 3,235 um2, but leave strips of 3.4 um at the die
+       edge, between those that failed (1.9 um) and passed (3.9 um), and were not tried. The routed area is
+       measured on every run, and the layout check fails above 58%.
+     - ``make signoff``, ``check-layout-tif_tile`` (release run, see the run record Release run).
+   * - T2
+     - The plan's budgets still named four entries a core. Four entries add about 700 flops and 250 um2,
+       62.6% of the core.
+     - medium
+     - ``ENTRIES`` stays 3, as the first synthesis chose, and the budgets say so.
+     - Specification, Budgets.
+   * - T3
+     - The reason given for rejecting taller tiles, strips under 3 um, did not match the tiles' own
+       figures, and the passing strip had no stated limit.
+     - low
+     - The specification gives the measured strips between the core edge and the tiles' grid halo:
+       1.6 to 1.9 um failed, 3.9 and 4.2 um passed.
+     - Run record Tile outline at RTL freeze, and the top's power grid stage in every run.
+   * - T4
+     - Bump offsets, the tile's spine edge length and the outline's status were stale in the
+       specification (20 and 70 um, 90 um, provisional).
+     - low
+     - 24 and 74 um, 94 um, fixed at RTL freeze.
+     - Specification, Floorplan.
 
 The reviewers also noted three risks without a failing case. The merge loop was estimated at about
 900 ps at SS against 864 ps available, and since it is a recurrence the spare latency cycle cannot help,

@@ -238,8 +238,8 @@ tests for delay faults (section 2.4).
 Floorplan
 ---------
 
-The floorplan follows the data flow. The outline below is provisional until the first routed tile, from
-whose measured cell area the tile outline is fixed at RTL freeze.
+The floorplan follows the data flow. The tile outline below was fixed at RTL freeze from the measured
+cell area of the first routed tile.
 
 Die and tiles
 ~~~~~~~~~~~~~
@@ -337,16 +337,15 @@ area is estimated from the cell count as follows.
    * - core area at 58%
      - 5,500 to 6,300 um2
 
-The width was first held at 90 um so that the column pitch stays 100 um with a channel of at most 12 um.
-The height then lies between 61 and 70 um. The aspect limit of 1.3 caps it at about 69 um (6,230 um2), which
-is also the tallest tile that a 150 um die holds with the 12 um spine. A tile at the top of the range would
-therefore need a smaller ``ENTRIES`` or a higher utilization, and ``ENTRIES`` is set at the first
-synthesis to come nearest 25,000 cells per tile.
+``ENTRIES`` was set at the first synthesis to come nearest 25,000 cells per tile, which gave 3. Four
+entries would add about 700 flops and 250 um2, beyond what the die can hold at 58%.
 
 The outline was fixed from the first routed tile. At 90 x 62.1 um its cells and taps took 3,205 um2 of a
 5,263 um2 core, 60.9%. A core of 3,205 / 0.58 = 5,526 um2 or more meets the target. Taller tiles (66.69,
-65.61 and 64.53 um) left too little room between the tile rows and the die edge for the top's scan port
-buffers and for its power grid (PDN-0179 on M7 in strips under 3 um), so the tile grew in width instead. It
+65.61 and 64.53 um) left too little room between the tile rows and the die edge. At 66.69 um the top's scan
+port buffers found no row. At 65.61 and 64.53 um the strips between the core edge and the tiles' grid halo
+were 1.6 to 1.9 um, and the top's power grid could not join their rails to M7 (PDN-0179), while strips of
+3.9 um (this outline) and 4.2 um (the first) pass. The tile therefore grew in width instead. It
 is 94 x 62.37 um, with a core of 91.84 x 60.21 um (5,530 um2). The west strip shrinks to 51 um and the
 channels between columns to 6 um, which keeps the die at 450 um. A routed area of 3,150 to 3,205 um2 gives
 57.0 to 58.0%.
@@ -376,7 +375,7 @@ which the tiles' outer edges face.
    * - Edge
      - Pins
      - Room
-   * - tile spine edge (90 um)
+   * - tile spine edge (94 um)
      - 187
      - one pin every 0.432 um on M3, 12 tracks
    * - tile outer edge
@@ -394,8 +393,8 @@ Bumps
 
 Supply enters from bumps on a 50 um grid at (25 + 50i, 25 + 50j) um, with VDD where i + j is even and VSS
 where it is odd. The spine's centre line (y = 75 um) is on a bump row and the column pitch is an even
-multiple of the bump pitch. Every tile, mirrored or not, therefore sees a VSS bump 20 um and a VDD bump
-70 um from its west edge, both 44 um from its spine edge.
+multiple of the bump pitch. Every tile, mirrored or not, therefore sees a VSS bump 24 um and a VDD bump
+74 um from its west edge, both 44 um from its spine edge.
 
 Power grid and IR drop
 ----------------------
@@ -424,8 +423,8 @@ Budgets
    * - threshold voltage
      - LVT by default, SLVT at most 25% of the cells of each level, no RVT.
    * - cells
-     - Tile about 25,000 at ``ENTRIES`` = 4, top about 15,000, about 215,000 placed in all. The locked
-       ceilings are twice these.
+     - Tile about 25,000 at ``ENTRIES`` = 3 (22,355 synthesized), top about 15,000, about 210,000 placed
+       in all. The locked ceilings are twice these.
    * - spine hop
      - The top's share of a hop is the period less the tile's 444 ps port budget and the 25 ps
        uncertainty, which is 420 ps. A 400 um hop at SS takes about 215 ps with ``BUFx6f`` to
