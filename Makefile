@@ -76,6 +76,8 @@ signoff/tif_top_bumps.toml: $(BUILD)/tif_top/power_sources.toml
 # every level from RTL to GDS, then sign-off and the project's own checks on the final databases
 # Every step runs even when an earlier check fails, and the target fails unless each signoff run
 # says SIGNOFF PASS and each own check passes. The summary is build/signoff/summary.txt.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_VIEWS = TILE_VIEWS=$(BUILD)/tif_tile/views TILE_GDS=$(BUILD)/tif_tile/11_eco.gds
 TILE_SHIFT_POWER = -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 FINAL_NETLISTS = NETLIST=$(BUILD)/tif_top/11_eco.v TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v
@@ -105,7 +107,7 @@ signoff-build:
 
 signoff-tile:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/tif_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tif_tile \
+	$(SIGNOFF) run signoff/tif_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tif_tile \
 	  > $(BUILD)/signoff/tif_tile.log 2>&1; tail -3 $(BUILD)/signoff/tif_tile.log
 	tail -1 $(BUILD)/signoff/tif_tile.log | grep -q '^SIGNOFF PASS'
 
@@ -118,7 +120,7 @@ signoff-tile-shift:
 
 signoff-top:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/tif_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tif_top \
+	$(SIGNOFF) run signoff/tif_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tif_top \
 	  > $(BUILD)/signoff/tif_top.log 2>&1; tail -3 $(BUILD)/signoff/tif_top.log
 	tail -1 $(BUILD)/signoff/tif_top.log | grep -q '^SIGNOFF PASS'
 
