@@ -26,7 +26,7 @@ set bump_pad 16.0
 
 # floorplan
 set tile_pattern u_tile_*
-set west_strip 51.0
+set west_strip 55.0
 set column_pitch 100.0
 set spine_width 12.0
 set channel_min 6.0
@@ -83,12 +83,11 @@ set sync_first_stage *sync_stage1*
 # against 320), so the repairs keep margins.
 set place_density 0.60
 
-# The register tree's leaf buffers drove clusters of up to 15 flops spread along the
-# spine, and six clock pins saw 63.7 ps at TT against the 60 ps limit. Smaller and
-# tighter clusters shorten the leaf nets.
+# The register tree's clusters are kept small. Six clock pins saw 63.7 ps at TT against
+# the 60 ps limit with the builder's own clusters, and more (106.6 ps) with these alone,
+# because some leaf buffers stay at their branch point far from their registers. Leaf
+# nets that reach further than this get a buffer of their own after the tree.
 set cts_sink_args {-sink_clustering_size 10 -sink_clustering_max_diameter 30}
-
-# leaf nets that the tree leaves longer than this get a buffer of their own
 set clock_leaf_reach 40.0
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set setup_margin 0
