@@ -6,7 +6,8 @@ They worked concrete cases through it and reported only faults that they could s
 Rows R1 to R9 are those faults. A second review of the revised plan found the cases S1 to S4 by reading
 alone, and nothing was run for it. The floorplan change at RTL freeze (tile 94 x 62.37 um, west strip
 51 um, channels 6 um) was reviewed the same way by reading the requirements and the specification alone,
-and rows T1 to T4 are its findings. Every fix below is part of the specification. A covering run marked
+and rows T1 to T4 are its findings. That change did not reach this release, because the wider tile's
+detailed route did not finish in time, so T1 and T4 apply to its next attempt. Every fix below is part of the specification. A covering run marked
 planned has not run yet. Results are those of the runs named: the bench and sign-off checks at commit 4a53d8d, the protocol
 models (``make model``) at commit 6153e51.
 
@@ -131,7 +132,7 @@ models (``make model``) at commit 6153e51.
      - Not taken yet. Two more rows (62.91 um) would hold 3,235 um2, but leave strips of 3.4 um at the die
        edge, between those that failed (1.9 um) and passed (3.9 um), and were not tried. The routed area is
        measured on every run, and the layout check fails above 58%.
-     - ``make signoff``, ``check-layout-tif_tile`` (release run, see the run record Release run).
+     - ``check-layout-tif_tile`` on the routed tile, once the wider tile is routed (not yet).
    * - T2
      - The plan's budgets still named four entries a core. Four entries add about 700 flops and 250 um2,
        62.6% of the core.
@@ -146,11 +147,11 @@ models (``make model``) at commit 6153e51.
        1.6 to 1.9 um failed, 3.9 and 4.2 um passed.
      - Run record Tile outline at RTL freeze, and the top's power grid stage in every run.
    * - T4
-     - Bump offsets, the tile's spine edge length and the outline's status were stale in the
-       specification (20 and 70 um, 90 um, provisional).
+     - Bump offsets, the tile's spine edge length and the outline's status would be stale in the
+       specification with the wider tile (20 and 70 um, 90 um, provisional).
      - low
-     - 24 and 74 um, 94 um, fixed at RTL freeze.
-     - Specification, Floorplan.
+     - 24 and 74 um, 94 um and the outline's status go into the specification with the wider tile.
+     - Specification, Floorplan (with the wider tile, not yet).
 
 The reviewers also noted three risks without a failing case. The merge loop was estimated at about
 900 ps at SS against 864 ps available, and since it is a recurrence the spare latency cycle cannot help,

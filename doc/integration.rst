@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Inverurie-TIF is handed to the chip as two hardened levels. The tile ``tif_tile`` is a logic-only block
-of 94 x 62.37 um. The top ``tif_top`` is a block of 450 x 150 um that holds eight instances of the tile
+of 90 x 62.1 um. The top ``tif_top`` is a block of 450 x 150 um that holds eight instances of the tile
 (``u_tile_0`` to ``u_tile_7``) with the intake, the fill router, the spine, the collector and the reset
 synchronizers. The chip places ``tif_top`` as one block, connects its west edge to the fabric and feeds
 it from the bump grid. What is seen at the ports is given in the
@@ -88,14 +88,14 @@ on a bump row and all tiles see the same bumps.
      - Derivation
      - Value
    * - width needed
-     - west strip 51 + 3 column pitches of 100 + tile 94 + margin 2.16 um
+     - west strip 55 + 3 column pitches of 100 + tile 90 + margin 2.16 um
      - 447.16 um
    * - die width
      - rounded up to the 50 um bump pitch
      - 450 um
    * - height needed
-     - 2 x (tile 62.37 + margin 2.16) + spine 12 um
-     - 141.06 um
+     - 2 x (tile 62.1 + margin 2.16) + spine 12 um
+     - 140.52 um
    * - die height
      - rounded up to an odd number of bump rows (3)
      - 150 um
@@ -121,8 +121,8 @@ the row grid towards the spine.
      - 54.972 + 100.008 n
      - 81.00 to 143.10
 
-Column n holds tiles 2n and 2n + 1. The channels between columns are 6.008 um wide and the spine between
-the rows is 11.88 um. Each tile has a 1.08 um placement halo. The west strip (x below 51 um) holds the
+Column n holds tiles 2n and 2n + 1. The channels between columns are 10.008 um wide and the spine between
+the rows is 11.88 um. Each tile has a 1.08 um placement halo. The west strip (x below 55 um) holds the
 intake, the fill router, the collector and the reset synchronizers.
 
 West-edge pin order

@@ -238,13 +238,14 @@ tests for delay faults (section 2.4).
 Floorplan
 ---------
 
-The floorplan follows the data flow. The tile outline below was fixed at RTL freeze from the measured
-cell area of the first routed tile.
+The floorplan follows the data flow. The tile outline below is that of the first routed tile. The plan
+fixes the outline at RTL freeze from that tile's measured area, and the attempts so far are described
+under Tile area.
 
 Die and tiles
 ~~~~~~~~~~~~~
 
-The die is about 450 x 150 um. The west strip (x below 51 um) holds the intake, the fill router, the
+The die is about 450 x 150 um. The west strip (x below 55 um) holds the intake, the fill router, the
 collector, the reset synchronizers and the top's ports. The tiles sit in two rows of four with their pin
 edges facing the spine between the rows.
 
@@ -255,13 +256,13 @@ edges facing the spine between the rows.
    * - Item
      - Placement
    * - tile outline
-     - 94 x 62.37 um (1.51:1), spine edge north in the tile's own coordinates
+     - 90 x 62.1 um (1.45:1), spine edge north in the tile's own coordinates
    * - column of tile k
-     - k / 2, at x = 51 + 100 x column um, a pitch of twice the bump pitch
+     - k / 2, at x = 55 + 100 x column um, a pitch of twice the bump pitch
    * - row of tile k
      - south row for even k in orientation R0, north row for odd k in orientation MX
    * - channels between columns
-     - 6 um, at most 12 um
+     - 10 um, at most 12 um
    * - spine
      - the 12 um channel between the rows (y 69 to 81 um)
 
@@ -340,15 +341,16 @@ area is estimated from the cell count as follows.
 ``ENTRIES`` was set at the first synthesis to come nearest 25,000 cells per tile, which gave 3. Four
 entries would add about 700 flops and 250 um2, beyond what the die can hold at 58%.
 
-The outline was fixed from the first routed tile. At 90 x 62.1 um its cells and taps took 3,205 um2 of a
-5,263 um2 core, 60.9%. A core of 3,205 / 0.58 = 5,526 um2 or more meets the target. Taller tiles (66.69,
-65.61 and 64.53 um) left too little room between the tile rows and the die edge. At 66.69 um the top's scan
-port buffers found no row. At 65.61 and 64.53 um the strips between the core edge and the tiles' grid halo
-were 1.6 to 1.9 um, and the top's power grid could not join their rails to M7 (PDN-0179), while strips of
-3.9 um (this outline) and 4.2 um (the first) pass. The tile therefore grew in width instead. It
-is 94 x 62.37 um, with a core of 91.84 x 60.21 um (5,530 um2). The west strip shrinks to 51 um and the
-channels between columns to 6 um, which keeps the die at 450 um. A routed area of 3,150 to 3,205 um2 gives
-57.0 to 58.0%.
+At 90 x 62.1 um the routed tile's cells and taps take 3,205 um2 of a 5,263 um2 core, 60.9%, which misses
+the 58% target. A core of 3,205 / 0.58 = 5,526 um2 or more meets it. Taller tiles (66.69, 65.61 and
+64.53 um) left too little room between the tile rows and the die edge. At 66.69 um the top's scan port
+buffers found no row. At 65.61 and 64.53 um the strips between the core edge and the tiles' grid halo were
+1.6 to 1.9 um, and the top's power grid could not join their rails to M7 (PDN-0179), while strips of
+3.9 um and 4.2 um pass. A tile of 94 x 62.37 um (core 5,530 um2), with the west strip at 51 um and 6 um
+channels, passed the top's grid, placement and global route. The tile itself came out of global route
+with -38.3 ps of setup and 3,217 um2 of cells (58.6% of its core before taps), because its longer wires
+took more repair, and its detailed route kept one M2 short through 43 iterations and was stopped. The
+release keeps the 90 x 62.1 um tile, and the utilization target stays open.
 
 Pins
 ~~~~
@@ -375,7 +377,7 @@ which the tiles' outer edges face.
    * - Edge
      - Pins
      - Room
-   * - tile spine edge (94 um)
+   * - tile spine edge (90 um)
      - 187
      - one pin every 0.432 um on M3, 12 tracks
    * - tile outer edge
@@ -393,8 +395,8 @@ Bumps
 
 Supply enters from bumps on a 50 um grid at (25 + 50i, 25 + 50j) um, with VDD where i + j is even and VSS
 where it is odd. The spine's centre line (y = 75 um) is on a bump row and the column pitch is an even
-multiple of the bump pitch. Every tile, mirrored or not, therefore sees a VSS bump 24 um and a VDD bump
-74 um from its west edge, both 44 um from its spine edge.
+multiple of the bump pitch. Every tile, mirrored or not, therefore sees a VSS bump 20 um and a VDD bump
+70 um from its west edge, both 44 um from its spine edge.
 
 Power grid and IR drop
 ----------------------

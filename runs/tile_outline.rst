@@ -41,6 +41,25 @@ as wide as before. The top then passed its power grid, placement, global route (
    PASS channel_width: columns 6.008 um, spine 11.880 um, widest 11.880, at most 12
    PASS keep_outs: 10146 cells, 0 inside a tile or its 1.08 um halo
 
+The wider tile itself did not close. Its longer wires took more repair, and global route ended with
+more cells than the narrow tile's final database::
+
+   cells                        25937
+   cell_area_um2                3217.0
+   utilization_pct              58.6
+   setup_wns_slow_ps            -38.3
+
+Its detailed route came down from 26,506 violations to one M2 short by the 30th iteration and kept that
+short through the 43rd, by then at 3.5 minutes an iteration, so the run was stopped (7_grt took 2,789 s
+and 8_drt over 50 minutes, on a machine shared with other runs). At 3,217 um2 of cells alone the wider
+tile would sit at 58.2% of its core, over the target even before its taps.
+
+Result. Three outlines (taller at 66.69 um, taller at 65.61 and 64.53 um with a narrower top margin, and
+wider at 94 um) failed, each for its own cause, within the 450 x 150 um die and the 100 um column pitch.
+The release keeps the 90 x 62.1 um tile whose sign-off passed, and the utilization target stays open at
+60.9% (signoff/pending, key utilization). A next attempt needs a smaller cell area (the tile's repair and
+hold buffers), or a larger die, which the bump pitch steps to 500 x 150 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -61,7 +80,7 @@ as wide as before. The top then passed its power grid, placement, global route (
      - top placement fails
    * - 90 x 65.61 um
      - 5,573
-     - not routed
+     - 3,129 of cells at global route
      -
      - top power grid fails
    * - 90 x 64.53 um
@@ -71,6 +90,6 @@ as wide as before. The top then passed its power grid, placement, global route (
      - top power grid fails
    * - 94 x 62.37 um
      - 5,530
-     - see the release run
-     -
-     -
+     - 3,217 of cells at global route
+     - 58.2% before taps
+     - detailed route stopped with one short
