@@ -57,3 +57,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched by location after global placement"
 
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where the top's last scan chain passes from the clk tree to the ring_clk tree"
