@@ -138,7 +138,8 @@ signoff-top-shift: signoff/tif_top_shift.toml
 
 # floorplan, SLVT, layer, pin-side and chain targets on the final databases, the tile first
 # because the top's chain balance reads the tile's chain lengths
-check-layout-%:
+# The rule is a static pattern, because make looks for no implicit rule for a phony target.
+check-layout-tif_tile check-layout-tif_top: check-layout-%:
 	@mkdir -p $(BUILD)/check
 	LEVEL=$* ODB=$(BUILD)/$*/11_eco.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/check/$*_final.log 2>&1; status=$$?; \
