@@ -62,3 +62,17 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) where the top's last scan chain passes from the clk tree to the ring_clk tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.sync_stage1_reg"]
+modes = ["func"]
+reason = "asynchronous rst_n into its two-flop tif_sync on clk, whose output is registered once more and sent to every tile"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.sync_stage1_reg"]
+modes = ["func"]
+reason = "asynchronous ring_rst_n into its two-flop tif_sync on ring_clk, whose output is registered once more and sent to every tile"

@@ -56,7 +56,10 @@ set pin_length 0.2
 
 # power grid
 set m5_pitch 5.4
-set m6_pitch 10.8
+# M6 pairs every 5.4 um put two pairs in the spine between the tile rows. At 10.8 um the
+# spine had one, at its north side, and the spine cells on its south side dropped 1.62% on
+# VSS with every tile's power added, against 1.6%.
+set m6_pitch 5.4
 set m7_pitch 10.8
 set mesh_pitch 10.0
 set mesh_width 1.6
