@@ -96,6 +96,34 @@ if {!$clock_tree} {
   close $stream
   puts "abstract: no clock tree, $count clock tree path groups dropped"
 }
+# The model's setup and hold at each input are scalars, timed at the slew that the SDC's
+# driving cell gives, so a slow edge at a tile input goes unseen at the top. A 400 um wire
+# into u_tile_6 arrived with 856 ps, and its input hold buffer then took 535 ps that the
+# model left out (flat timing -83.4 ps where the top read +108.0 ps). Every data input
+# therefore carries a limit on its transition, which the top's repair and sign-off obey.
+set input_transition 100
+set stream [open $lib]
+set text [read $stream]
+close $stream
+set limited 0
+set edited {}
+foreach line [split $text "\n"] {
+  lappend edited $line
+  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin_name]} {
+    set pending_pin $pin_name
+  } elseif {[info exists pending_pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    if {$pending_pin ni {clk ring_clk scan_clk}} {
+      lappend edited "${indent}max_transition : $input_transition;"
+      incr limited
+    }
+    unset pending_pin
+  }
+}
+set stream [open $lib w]
+puts -nonewline $stream [join $edited "\n"]
+close $stream
+puts "abstract: max_transition $input_transition ps on $limited inputs"
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/tif_tile.lef
 }
