@@ -9,9 +9,10 @@ estimate_parasitics -placement
 
 # The tree builder left some leaf buffers at their branch point in the west strip while
 # their registers sit up to 76 um east of it in the spine. Those clock pins saw up to
-# 110 ps at SS and 107 ps at TT against the 60 ps limit. Every leaf net that reaches
-# further than clock_leaf_reach from its driver gets a buffer at the centre of its
-# registers, which then drives them alone.
+# 110 ps at SS and 107 ps at TT against the 60 ps limit. The registers of a leaf net that
+# lie further than clock_leaf_reach from its driver move to a buffer at their own centre.
+# The near ones stay, because a port register that took the new buffer's delay fell
+# 67 ps behind the mean of the port registers, against 44 ps.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set report [open $out/reports/6_clock_leaves.txt w]
@@ -39,24 +40,34 @@ foreach net [$block getNets] {
   set reach 0.0
   set sum_x 0.0
   set sum_y 0.0
+  set far {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
-    set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($micron))}]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
+    set reach [expr {max($reach, $distance)}]
+    if {$distance > $clock_leaf_reach} {
+      lappend far [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
   }
-  if {$reach <= $clock_leaf_reach} {
+  if {[llength $far] == 0} {
     continue
   }
-  set location [list [expr {$sum_x / [llength $sinks] / $micron}] [expr {$sum_y / [llength $sinks] / $micron}]]
-  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-  if {[llength $loads] != [llength $sinks]} {
-    error "clock leaves: [$net getName] has [llength $sinks] sinks in the database and [llength $loads] in timing"
+  set location [list [expr {$sum_x / [llength $far] / $micron}] [expr {$sum_y / [llength $far] / $micron}]]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[get_full_name $pin] in $far} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] != [llength $far]} {
+    error "clock leaves: [$net getName] has [llength $far] far sinks in the database and [llength $loads] in timing"
   }
   insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -location $location \
     -buffer_name clock_leaf_$split -net_name clock_leaf_net_$split
-  puts $report [format "%s: %d clock pins up to %.1f um from %s, a buffer at %.1f %.1f" \
-    [$net getName] [llength $sinks] $reach [[$driver getInst] getName] {*}$location]
+  puts $report [format "%s: %d of %d clock pins beyond %.0f um of %s (up to %.1f um), a buffer at %.1f %.1f" \
+    [$net getName] [llength $far] [llength $sinks] $clock_leaf_reach [[$driver getInst] getName] $reach {*}$location]
   incr split
 }
 puts $report "$split leaf nets split"
