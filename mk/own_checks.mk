@@ -57,8 +57,11 @@ SCAN_REPORT = $(BUILD)/$(LEVEL)/reports/scan_chains.txt
 scan_shift_args = --level $(LEVEL) --netlist $(SCAN_NETLIST) $(if $(TILE_NETLIST),--netlist $(TILE_NETLIST)) \
   $(if $(SCAN_REPORT),--report $(SCAN_REPORT))
 
-check-scan-shift: $(CELL_MODELS) $(SCAN_NETLIST)
+# A netlist given as NETLIST is taken as it is. As a prerequisite, a final netlist would
+# send make through the whole flow of its level whenever a stage's inputs changed.
+check-scan-shift: $(CELL_MODELS) $(if $(NETLIST),,$(SCAN_NETLIST))
 	$(need_level)
+	@test -f $(SCAN_NETLIST) || { echo "FAIL scan_shift: no netlist $(SCAN_NETLIST)"; exit 1; }
 	$(PYTHON) scripts/scan_shift.py $(scan_shift_args) --cells $(CELL_MODELS) $(simulators) \
 	  --out $(OWN_CHECKS)/scan_shift/$(LEVEL)/$(basename $(notdir $(SCAN_NETLIST)))
 
