@@ -216,6 +216,7 @@ class Chain:
     latches: int = 0
     inversions: int = 0
     errors: list = field(default_factory=list)
+    blocks: list = field(default_factory=list)
 
 
 class Tracer:
@@ -345,6 +346,7 @@ class Tracer:
                 net = self.output_net(instance, "Q")
             else:
                 child = self.child_chains[instance.cell][element[1]]
+                chain.blocks.append(instance.name)
                 chain.flop_count += child.flop_count
                 chain.latches += child.latches
                 chain.inversions ^= child.inversions
@@ -454,6 +456,8 @@ def main():
     chains = list(trace_module(args.level, modules, cells, {}).values())
     chains.sort(key=lambda chain: int(re.search(r"\[(\d+)\]", chain.scan_in).group(1)))
 
+    # A chain that runs through a hardened block is held to that block's own trace, since the
+    # level's flow report lists only the chains that it stitched.
     report = flow_report(args.report)
     if args.report and not report:
         sys.exit(f"FAIL scan_shift {args.level}: no chain lines in {args.report}")
@@ -472,7 +476,7 @@ def main():
             flops, latches, scan_out = report[chain.scan_in]
             if (chain.flop_count, chain.latches) != (flops, latches) or chain.scan_out != scan_out:
                 chain.errors.append(f"the flow reports {flops} flops and {latches} lockup latches to {scan_out}")
-        elif report:
+        elif report and not chain.blocks:
             chain.errors.append(f"{chain.scan_in} is missing from the flow report")
         length = report[chain.scan_in][0] if chain.scan_in in report else chain.flop_count
         lengths.append(length)
