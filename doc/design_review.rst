@@ -8,8 +8,8 @@ alone, and nothing was run for it. The floorplan change at RTL freeze (tile 94 x
 51 um, channels 6 um) was reviewed the same way by reading the requirements and the specification alone,
 and rows T1 to T4 are its findings. That change did not reach this release, because the wider tile's
 detailed route did not finish in time, so T1 and T4 apply to its next attempt. Every fix below is part of the specification. A covering run marked
-planned has not run yet. Results are those of the runs named: the bench and sign-off checks at commit 4a53d8d, the protocol
-models (``make model``) at commit 6153e51.
+planned has not run yet. Results are those of the runs named: the bench and sign-off checks of the release
+run (run record Release run, top at commit 7cd9a4f), the protocol models (``make model``) at commit 0cc4185.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,8 @@ models (``make model``) at commit 6153e51.
        400 um hop takes about 215 ps at SS with repeaters every 100 um.
      - Top placement and global route with the tile's abstract, with the overflow and the slack of the
        spine paths recorded as a run. Passes: no overflow, at most 375 nets against 741 tracks (run record
-       Top placement and global route).
+       Top placement and global route), and the routed top passes sign-off with +34.1 ps of setup at SS
+       (run record Release run).
    * - R2
      - Core 5's fill is accepted at cycle 100 and core 5 flushes at cycle 110. Its walk, still in flight,
        reads the old page table entry at cycle 120 and caches it. A later invalidation of that page finds

@@ -400,27 +400,40 @@ the limits held at the virus itself are 0.8% and 1.6%. Shift mode is held to the
    :header-rows: 1
    :widths: 12 12 14 20 20 22
 
-   * - Level
+   * - Level, workload
      - Share
-     - Limit at the virus
+     - Limit at the workload
      - VDD measured
      - VSS measured
      - Run
-   * - tile
+   * - tile, power virus
      - 1.0%
      - 0.8%
-     - 0.49% (3.42 mV)
-     - 0.52% (3.62 mV)
-     - sign-off of the routed tile, ``test=virus``, supplies ideal at the M6 pins
-   * - top
+     - 0.469% (3.28 mV)
+     - 0.538% (3.77 mV)
+     - release, ``test=virus``, supplies ideal at the M6 pins
+   * - tile, shift
+     - 1.0%
+     - 0.8%
+     - 0.150% (1.05 mV)
+     - 0.162% (1.14 mV)
+     - release, ``test=shift``, supplies ideal at the M6 pins
+   * - top, power virus
      - 2.0%
      - 1.6%
-     - not measured
-     - not measured
-     -
+     - 0.649% (4.54 mV)
+     - 0.909% (6.36 mV)
+     - release, ``test=virus``, each tile at its own run's 4.38 mW, fed at the bumps
+   * - top, shift
+     - 2.0%
+     - 1.6%
+     - 0.819% (5.73 mV)
+     - 0.759% (5.31 mV)
+     - release, ``test=shift``, each tile at its own shift run's 5.90 mW, fed at the bumps
 
-The tile's figures are from ``build/signoff/tile_full/ir/`` on the tile's ``9_final`` database. Shift-mode
-drop has not been measured at either level.
+The figures are from the release run (run record Release run), in ``build/signoff/LEVEL/ir/`` and
+``build/signoff/LEVEL_shift/ir/``. The tile's drop and the top's drop add, at most 1.45% at the virus
+(1.81% at 1.25 times) and 0.98% in shift.
 
 Port timing
 -----------

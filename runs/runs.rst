@@ -87,3 +87,83 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0 router markers, deck not run
      -
      - top_route.rst
+   * - outline 90 x 66.69 um
+     - tile
+     - 11_eco
+     - +4.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 3,150 with taps
+     - tile_outline.rst
+   * - outline 90 x 65.61 um
+     - tile
+     - 7_grt
+     - +50.2
+     - 0
+     - -0.1 (FF, flow)
+     - 0
+     -
+     - 3,129
+     - tile_outline.rst
+   * - outline 94 x 62.37 um, stopped in detailed route
+     - tile
+     - 8_drt
+     - -38.3 (at 7_grt)
+     - -148.8
+     -
+     - 0
+     - 1 marker left
+     - 3,217
+     - tile_outline.rst
+   * - on the tile's final views
+     - top
+     - 9_final
+     - +11.6
+     - 0
+     - +15.2
+     - 0
+     -
+     -
+     - top_final_views.rst
+   * - release, M6 every 10.8 um, signoff
+     - top
+     - 11_eco
+     - +15.8
+     - 0
+     - +15.0
+     - 0
+     - 0
+     -
+     - release.rst
+   * - release, tile inputs unlimited, signoff
+     - top
+     - 11_eco
+     - +17.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     -
+     - release.rst
+   * - release, signoff (SIGNOFF PASS)
+     - top
+     - 11_eco
+     - +34.1
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 1,203.3
+     - release.rst
+   * - release, tile signed off again (SIGNOFF PASS)
+     - tile
+     - 11_eco
+     - +13.7
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 3,182.1
+     - release.rst
