@@ -46,12 +46,14 @@ from the shift run, and flat timing from `make check-flat-timing` on both final 
 | scan shift and four-state, final netlists | every chain; no control output unknown | pass, pass | pass (99 chains), pass |
 | bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 29/30 and 17/20 | pass, 100%, 27/30 and 17/20 |
 
+The SDC files set no limit on clock-path slew, so no own clock-slew script is called for. `signoff`'s
+clocks check holds every register clock pin to 60 ps at TT.
+
 ## RTL freeze
 
 The RTL is frozen at commit 0ec8102, the last change to `rtl/`, and the release run is of that RTL.
-After freeze an RTL change needs a reason from a
-report, a review or a failing test, and names it in its commit. None has been made. Coverage (90% of lines
-and branches) is part of CI from freeze on.
+After freeze an RTL change needs a reason from a report, a review or a failing test, and names it in its
+commit. None has been made. Coverage (90% of lines and branches) is part of CI from freeze on.
 
 ## Building and testing
 
@@ -62,8 +64,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's directed cases, `signoff run --only lock,design,bench,coverage` on both
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
-(and its failing case) and the four-state reset simulations. A clean clone passed all ten steps in about
-20 minutes at commit @@CICOMMIT@@.
+(and its failing case) and the four-state reset simulations. A clean clone passed all ten steps in
+20 minutes (960 s) at commit d24a21a.
 
 | target | what it does |
 |---|---|
@@ -74,6 +76,12 @@ levels, the mutant draw on the top, the tile's flow through placement with the p
 | `make check-flat-timing` | flat timing and port-register balance across the hierarchy (with `check-flat-timing-fault`) |
 | `make model` | the Murphi protocol models (outside CI, 538 s at commit 0cc4185) |
 | `make handoff` | the hand-off views in build/handoff |
+
+The steps of `make signoff` took these times in the release run, each started on its own: the tile to
+GDS and views about 50 minutes (its own release), the top to GDS 783 s, `signoff-tile` 620 s,
+`signoff-tile-shift` 298 s, `signoff-top` 1,240 s, `signoff-top-shift` 196 s, `check-flat-timing`
+1,346 s, `check-scan-shift` 26 s (tile) and 233 s (top), `check-four-state` 70 s and the layout checks
+under 10 s each. `make signoff` has not yet run as one command from a clean checkout.
 
 `build/` is a link to a folder under /var/cache on the development machines and a plain folder in CI.
 Every stage is keyed on a hash of its inputs' contents and runs with a pinned thread count.
