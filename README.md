@@ -65,7 +65,7 @@ It runs the reference model's directed cases, `signoff run --only lock,design,be
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
 (and its failing case) and the four-state reset simulations. A clean clone passed all ten steps in
-20 minutes (960 s) at commit d24a21a.
+960 s at commit d24a21a.
 
 | target | what it does |
 |---|---|
