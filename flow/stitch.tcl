@@ -61,39 +61,58 @@ dict for {domain flops} $domains {
 set base [expr {$total / $chains}]
 set extra [expr {$total % $chains}]
 
-# stripes of the main domain, west to east
-# The chains are vertical stripes in the order of the scan pins on the south edge.
-# Each stripe is walked north along its west half and back south along its east
-# half, so that both ends of a chain are near its pins.
-set by_x [lsort -real -index 0 [lmap inst [dict get $domains $main_domain] {
-  list [lindex [location $inst] 0] $inst
+# Each chain is a stripe of the main domain, in the order of its scan pins along
+# their edge, walked away from the edge along one half and back along the other, so
+# that both ends of a chain are near its pins. Pins on the north or south edge make
+# vertical stripes, pins on the west or east edge horizontal ones.
+set die [$block getDieArea]
+set die_box [list [expr {double([$die xMin]) / $micron}] [expr {double([$die yMin]) / $micron}] \
+  [expr {double([$die xMax]) / $micron}] [expr {double([$die yMax]) / $micron}]]
+proc pin_edge {name} {
+  global block micron die_box
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $micron}]
+  lassign $die_box x0 y0 x1 y1
+  set distances [list [list west [expr {$x - $x0}]] [list east [expr {$x1 - $x}]] \
+    [list south [expr {$y - $y0}]] [list north [expr {$y1 - $y}]]]
+  return [lindex [lsort -real -index 1 $distances] 0 0]
+}
+set edge [pin_edge [lindex $scan_in 0]]
+set along [expr {$edge in {north south} ? 0 : 1}]
+set across [expr {1 - $along}]
+set outward [expr {$edge in {north east} ? "-decreasing" : "-increasing"}]
+set inward [expr {$outward eq "-decreasing" ? "-increasing" : "-decreasing"}]
+
+set by_along [lsort -real -index 0 [lmap inst [dict get $domains $main_domain] {
+  list [lindex [location $inst] $along] $inst
 }]]
 set order {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$base + ($chain < $extra)}]
   if {$chain == $chains - 1} {
-    set length [expr {[llength $by_x] - $start}]
+    set length [expr {[llength $by_along] - $start}]
   }
-  set stripe [lmap pair [lrange $by_x $start [expr {$start + $length - 1}]] {lindex $pair 1}]
+  set stripe [lmap pair [lrange $by_along $start [expr {$start + $length - 1}]] {lindex $pair 1}]
   incr start $length
 
   set half [expr {[llength $stripe] / 2}]
-  set west [lsort -real -index 0 [lmap inst [lrange $stripe 0 [expr {$half - 1}]] {
-    list [lindex [location $inst] 1] $inst
+  set away [lsort -real $outward -index 0 [lmap inst [lrange $stripe 0 [expr {$half - 1}]] {
+    list [lindex [location $inst] $across] $inst
   }]]
-  set east [lsort -real -decreasing -index 0 [lmap inst [lrange $stripe $half end] {
-    list [lindex [location $inst] 1] $inst
+  set back [lsort -real $inward -index 0 [lmap inst [lrange $stripe $half end] {
+    list [lindex [location $inst] $across] $inst
   }]]
-  lappend order [lmap pair [concat $west $east] {lindex $pair 1}]
+  lappend order [lmap pair [concat $away $back] {lindex $pair 1}]
 }
 
-# the other domains close the last chain, north to south
+# The other domains close the last chain, farthest from the pins first.
 set last [lindex $order end]
 foreach domain $tail_domains {
   if {![dict exists $domains $domain]} continue
-  set flops [lsort -real -decreasing -index 0 [lmap inst [dict get $domains $domain] {
-    list [lindex [location $inst] 1] $inst
+  set flops [lsort -real $inward -index 0 [lmap inst [dict get $domains $domain] {
+    list [lindex [location $inst] $across] $inst
   }]]
   lappend last {*}[lmap pair $flops {lindex $pair 1}]
 }

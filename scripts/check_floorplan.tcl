@@ -247,8 +247,7 @@ check tile_pin_sides {
         continue
       }
       incr count
-      set want [expr {[is_scan_name [$bterm getName]] ? "south" : "north"}]
-      if {[bterm_edges $bterm] ne $want} {
+      if {[bterm_edges $bterm] ne "north"} {
         lappend wrong "[$bterm getName] on [bterm_edges $bterm]"
       }
     }
@@ -263,9 +262,8 @@ check tile_pin_sides {
         continue
       }
       incr count
-      set want [expr {[is_scan_name [$mterm getName]] ? "south" : "north"}]
       set edges [mterm_edges $mterm $width $height]
-      if {$edges ne $want} {
+      if {$edges ne "north"} {
         lappend wrong "[$mterm getName] on $edges"
       }
     }
@@ -274,8 +272,78 @@ check tile_pin_sides {
     error "the tile has no signal pins"
   }
   list [expr {[llength $wrong] == 0}] \
-    [expr {[llength $wrong] == 0 ? "$count pins, wide interfaces north, scan south" : \
+    [expr {[llength $wrong] == 0 ? "$count pins, all on the north (spine) edge" : \
       "[llength $wrong] of $count off their edge: [lrange $wrong 0 4]"}]
+}
+
+# tile pin order along the spine edge, west to east
+# The scan pairs sit between the other pins, above their own chains, so the other pins
+# and the scan pins are each held to their own order.
+set spine_pin_order {
+  hit_cores ready req_valid req_data clk rst scan_clk test_mode scan_en fill_valid fill_data
+  ring_clk ring_rst ring_in_frame ring_in_data ring_out_frame ring_out_data
+}
+proc bit_key {name} {
+  if {[regexp {^(.*)\[(\d+)\]$} [string map {\\ {}} $name] -> base index]} {
+    return [list $base $index]
+  }
+  return [list [string map {\\ {}} $name] 0]
+}
+check tile_pin_order {
+  set pins {}
+  if {$level eq "tif_tile"} {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend pins [list [um [[$bterm getBBox] xCenter]] [$bterm getName]]
+    }
+  } else {
+    foreach mterm [[[lindex [tiles] 0 1] getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend pins [list [um [[$mterm getBBox] xCenter]] [$mterm getName]]
+    }
+  }
+  set found {}
+  set scan_found {}
+  foreach pin [lsort -real -index 0 $pins] {
+    set key [bit_key [lindex $pin 1]]
+    if {[is_scan_name [lindex $key 0]]} {
+      lappend scan_found $key
+    } else {
+      lappend found $key
+    }
+  }
+  set expected {}
+  foreach port $spine_pin_order {
+    lappend expected {*}[lsort -integer -index 1 [lsearch -all -inline -index 0 $found $port]]
+  }
+  set chains [llength [lsearch -all -index 0 $scan_found scan_in]]
+  set scan_expected {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend scan_expected [list scan_in $chain] [list scan_out $chain]
+  }
+  set wrong {}
+  if {[llength $expected] != [llength $found]} {
+    lappend wrong "[expr {[llength $found] - [llength $expected]}] pins of no port in the order"
+  }
+  foreach have $found want $expected {
+    if {$have ne $want} {
+      lappend wrong "[join $have {[}]\] where [join $want {[}]\] belongs"
+      break
+    }
+  }
+  foreach have $scan_found want $scan_expected {
+    if {$have ne $want} {
+      lappend wrong "[join $have {[}]\] where [join $want {[}]\] belongs"
+      break
+    }
+  }
+  list [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] == 0 ? "[llength $found] pins in the spine order, $chains scan pairs in chain order" : \
+      [join $wrong {; }]}]
 }
 
 # routing layers
@@ -439,26 +507,46 @@ if {$level eq "tif_top"} {
   check top_pin_sides {
     set wrong {}
     set west 0
-    set tile_side 0
     foreach bterm [$block getBTerms] {
       if {[$bterm getSigType] in {POWER GROUND}} {
         continue
       }
-      set iterm [expr {[is_scan_name [$bterm getName]] ? [tile_pin_of $bterm] : "NULL"}]
-      if {$iterm eq "NULL"} {
-        set want west
-        incr west
-      } else {
-        set want [expr {[[$iterm getInst] getOrient] eq "R0" ? "south" : "north"}]
-        incr tile_side
-      }
-      if {[bterm_edges $bterm] ne $want} {
-        lappend wrong "[$bterm getName] on [bterm_edges $bterm], not $want"
+      incr west
+      if {[bterm_edges $bterm] ne "west"} {
+        lappend wrong "[$bterm getName] on [bterm_edges $bterm]"
       }
     }
     list [expr {[llength $wrong] == 0}] \
-      [format "%d west, %d tile scan ports on the tiles' outer edges%s" $west $tile_side \
-        [expr {[llength $wrong] == 0 ? "" : ": [lrange $wrong 0 4]"}]]
+      [format "%d ports, every one to be on the west edge%s" $west \
+        [expr {[llength $wrong] == 0 ? "" : ": [llength $wrong] off it: [lrange $wrong 0 4]"}]]
+  }
+
+  # Nothing of the top lies between the tile rows and the die's north and south edges.
+  check edge_strips {
+    set low 1e12
+    set high -1e12
+    foreach tile [tiles] {
+      set box [[lindex $tile 1] getBBox]
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+    set wrong {}
+    set rows 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < $low || [$box yMax] > $high} {
+        incr rows
+      }
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && ([$box yMin] < $low || [$box yMax] > $high)} {
+        lappend wrong [$inst getName]
+      }
+    }
+    list [expr {[llength $wrong] == 0 && $rows == 0}] \
+      [format "%d cells and %d rows south of y %.2f or north of y %.2f um%s" [llength $wrong] $rows \
+        [um $low] [um $high] [expr {[llength $wrong] == 0 ? "" : ": [lrange $wrong 0 4]"}]]
   }
 
   check west_pin_order {
@@ -476,7 +564,7 @@ if {$level eq "tif_top"} {
             set matched 1
           }
         }
-        if {!$matched || [tile_pin_of $bterm] ne "NULL" && [is_scan_name $name]} {
+        if {!$matched} {
           continue
         }
         set box [$bterm getBBox]

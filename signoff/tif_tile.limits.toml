@@ -27,3 +27,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline at 58% routed utilization, from 3,205 um2 of cells and taps at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5950

@@ -73,3 +73,8 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# eight tiles at 58% with channels of at most 12 um, and the top's own cells at the same density
+[[goal]]
+figure = "die_area_um2"
+max = 64000

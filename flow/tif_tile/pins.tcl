@@ -12,9 +12,6 @@ set north_groups {
   {ring_clk ring_rst ring_in_frame ring_in_data ring_out_frame ring_out_data}
 }
 
-# Each scan chain enters and leaves at the south (outer) edge, in order from west to east.
-set south_pairs {scan_in scan_out}
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -29,44 +26,63 @@ proc on_track {x} {
   return [expr {$track_offset + $track_pitch * round(($x - $track_offset) / $track_pitch)}]
 }
 
-# Pins on M3 every 12 tracks (0.432 um), with 1.0 um between groups.
+# Pins on M3 every 10 tracks (0.36 um), with 1.0 um between groups.
 set pin_size {0.018 0.2}
-set pin_pitch 0.432
+set pin_pitch 0.36
 set group_gap 1.0
+set edge_clearance 1.0
 
-set north {}
+# The scan chains are vertical stripes of the tile, west to east, each entered and
+# left at the spine edge. A chain's scan_in and scan_out pair goes into the order
+# where the walk along the edge reaches the middle of its stripe, so the rest of the
+# order is unchanged and each pair sits above its own stripe.
+set scan_in [port_bits scan_in]
+set scan_out [port_bits scan_out]
+set chains [llength $scan_in]
+
+set items {}
+set group_pins {}
 foreach group $north_groups {
   set pins {}
   foreach port $group {
     lappend pins {*}[port_bits $port]
   }
-  lappend north $pins
+  lappend group_pins $pins
 }
-set pin_count [llength [concat {*}$north]]
-set span [expr {($pin_count - 1) * $pin_pitch + ([llength $north] - 1) * $group_gap}]
-if {$span > $die_width - 2.0} {
+set pin_count [expr {[llength [concat {*}$group_pins]] + 2 * $chains}]
+set span [expr {($pin_count - 1) * $pin_pitch + ([llength $group_pins] - 1) * $group_gap}]
+if {$span > $die_width - 2 * $edge_clearance} {
   error "pins: $pin_count north pins need $span um"
 }
 
-set x [expr {($die_width - $span) / 2}]
-foreach pins $north {
+# nominal positions, centred, then the scan pairs at their stripes
+set x [expr {($die_width - $span) / 2 + $chains * $pin_pitch}]
+foreach pins $group_pins {
+  foreach pin $pins {
+    lappend items [list $x $pin]
+    set x [expr {$x + $pin_pitch}]
+  }
+  set x [expr {$x - $pin_pitch + $group_gap}]
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set centre [expr {($chain + 0.5) * $die_width / $chains}]
+  lappend items [list [expr {$centre - $pin_pitch / 2}] [lindex $scan_in $chain] [lindex $scan_out $chain]]
+}
+set items [lsort -real -index 0 $items]
+
+set cursor $edge_clearance
+foreach item $items {
+  set pins [lrange $item 1 end]
+  set x [expr {max($cursor, [lindex $item 0])}]
   foreach pin $pins {
     place_pin -pin_name $pin -layer M3 -location [list [on_track $x] [expr {$die_height - 0.1}]] \
       -pin_size $pin_size -placed_status
     set x [expr {$x + $pin_pitch}]
   }
-  set x [expr {$x - $pin_pitch + $group_gap}]
+  set cursor $x
 }
-
-set scan_in [port_bits [lindex $south_pairs 0]]
-set scan_out [port_bits [lindex $south_pairs 1]]
-set chains [llength $scan_in]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set centre [expr {($chain + 0.5) * $die_width / $chains}]
-  place_pin -pin_name [lindex $scan_in $chain] -layer M3 \
-    -location [list [on_track [expr {$centre - 0.5}]] 0.1] -pin_size $pin_size -placed_status
-  place_pin -pin_name [lindex $scan_out $chain] -layer M3 \
-    -location [list [on_track [expr {$centre + 0.5}]] 0.1] -pin_size $pin_size -placed_status
+if {$cursor - $pin_pitch > $die_width - $edge_clearance} {
+  error "pins: the north edge needs up to $cursor um of $die_width um"
 }
 
 # every port must have been placed

@@ -9,8 +9,8 @@ set keep_registers {*u_compare.* *u_merge.fill_select_q*}
 set flavours {L}
 
 # floorplan
-set die_area {0 0 90.0 62.1}
-set core_area {1.08 1.08 88.92 61.02}
+set die_area {0 0 90.0 65.61}
+set core_area {1.08 1.08 88.92 64.53}
 set utilization_target 0.58
 set tap_distance 25
 

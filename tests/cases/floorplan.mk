@@ -5,8 +5,8 @@ BUILD ?= build
 FLOORPLAN_LEVEL ?= tif_tile
 CHECK_DIR := $(BUILD)/check
 placed = $(BUILD)/$(FLOORPLAN_LEVEL)/5_place.odb
-moved_faults_tif_tile := tile_pin_sides routing_layers slvt_share
-moved_faults_tif_top := column_pitch top_pin_sides slvt_share
+moved_faults_tif_tile := tile_pin_sides tile_pin_order routing_layers slvt_share
+moved_faults_tif_top := column_pitch top_pin_sides west_pin_order slvt_share
 
 .PHONY: check-floorplan check-floorplan-moved
 
