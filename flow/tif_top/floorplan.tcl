@@ -28,24 +28,6 @@ if {$channel < $::channel_min || $channel > $::channel_max} {
   error "floorplan: tile width $tile_width um leaves a $channel um channel at a $::column_pitch um pitch"
 }
 
-# The die is a whole number of bumps wide and an odd number of bumps high, so the spine's
-# centre line falls on a bump row and every tile, mirrored or not, sees the same bumps.
-set columns 4
-set width_needed [expr {$::west_strip + ($columns - 1) * $::column_pitch + $tile_width + $::edge_margin}]
-set die_width [expr {ceil($width_needed / $::bump_pitch) * $::bump_pitch}]
-set height_needed [expr {2 * ($tile_height + $::edge_margin) + $::spine_width}]
-set bump_rows [expr {int(ceil($height_needed / $::bump_pitch))}]
-if {$bump_rows % 2 == 0} {
-  incr bump_rows
-}
-set die_height [expr {$bump_rows * $::bump_pitch}]
-set spine_centre [expr {$die_height / 2.0}]
-
-initialize_floorplan -site $::site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $::core_margin $::core_margin \
-    [expr {$die_width - $::core_margin}] [expr {$die_height - $::core_margin}]]
-
 # placement grid of the tiles
 # A tile's x is a multiple of the site width and of the pitch of every layer that carries
 # one of its signal pins, so its pins stay on the top's tracks in both orientations.
@@ -69,8 +51,8 @@ foreach mterm [$master getMTerms] {
 }
 set row_height [$core_site getHeight]
 set margin [ord::microns_to_dbu $::core_margin]
-if {$margin % $x_grid != 0 || $margin % $row_height != 0} {
-  error "floorplan: a core margin of $::core_margin um is off the tiles' placement grid"
+if {$margin % [$core_site getWidth] != 0} {
+  error "floorplan: a core margin of $::core_margin um is off the site grid"
 }
 
 proc snap {value grid mode} {
@@ -79,12 +61,38 @@ proc snap {value grid mode} {
 set first_x [snap [ord::microns_to_dbu $::west_strip] $x_grid round]
 set pitch_x [snap [ord::microns_to_dbu $::column_pitch] $x_grid round]
 
-# Round the south row up and the north row down onto the row grid, so that the spine
-# never grows past its width.
-set south_y [ord::microns_to_dbu [expr {$spine_centre - $::spine_width / 2.0 - $tile_height}]]
-set north_y [ord::microns_to_dbu [expr {$spine_centre + $::spine_width / 2.0}]]
-set south_y [expr {$margin + [snap [expr {$south_y - $margin}] $row_height ceil]}]
-set north_y [expr {$margin + [snap [expr {$north_y - $margin}] $row_height floor]}]
+# The die is an odd number of bumps high, so the spine's centre line falls on a bump
+# row and every tile, mirrored or not, sees the same bumps. Its width ends at the last
+# column and its margin.
+set columns 4
+set tile_width_dbu [$master getWidth]
+set tile_height_dbu [$master getHeight]
+if {$tile_height_dbu % $row_height != 0} {
+  error "floorplan: tile height $tile_height um is not a whole number of rows"
+}
+set die_width_dbu [expr {$first_x + ($columns - 1) * $pitch_x + $tile_width_dbu + $margin}]
+set die_width [ord::dbu_to_microns $die_width_dbu]
+set height_needed [expr {2 * ($tile_height + $::edge_margin) + $::spine_width}]
+set bump_rows [expr {int(ceil($height_needed / $::bump_pitch))}]
+if {$bump_rows % 2 == 0} {
+  incr bump_rows
+}
+set die_height [expr {$bump_rows * $::bump_pitch}]
+set spine_centre [ord::microns_to_dbu [expr {$die_height / 2.0}]]
+
+# The spine is a whole number of rows, centred on the bump row. The core spans the
+# tile rows and no more, so no row, rail or cell of the top lies in the strips
+# between the tiles and the die's north and south edges.
+set spine_rows [expr {[ord::microns_to_dbu $::spine_width] / $row_height}]
+set spine_dbu [expr {$spine_rows * $row_height}]
+set south_y [expr {$spine_centre - $spine_dbu / 2 - $tile_height_dbu}]
+set north_y [expr {$south_y + $tile_height_dbu + $spine_dbu}]
+set core_top [expr {$north_y + $tile_height_dbu}]
+
+initialize_floorplan -site $::site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $::core_margin [ord::dbu_to_microns $south_y] \
+    [expr {$die_width - $::core_margin}] [ord::dbu_to_microns $core_top]]
 
 # tile placement
 foreach tile $tiles {
@@ -101,6 +109,19 @@ foreach tile $tiles {
 
 # keep-outs
 cut_rows -halo_width_x $::tile_halo -halo_width_y $::tile_halo
+
+# The channels between the columns carry wires only, so the row pieces left there
+# are removed, with their taps and rails.
+set halo [ord::microns_to_dbu $::tile_halo]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $first_x - $halo && \
+      ([$box yMax] <= $south_y + $tile_height_dbu + $halo || [$box yMin] >= $north_y - $halo)} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
 foreach tile $tiles {
   set box [[lindex $tile 1] getBBox]
   create_blockage -region [list \
@@ -110,6 +131,6 @@ foreach tile $tiles {
     [expr {[ord::dbu_to_microns [$box yMax]] + $::tile_halo}]]
 }
 
-puts [format "floorplan: die %.0f x %.0f um, tile %.3f x %.3f um, column pitch %.3f um, spine %.3f um" \
-  $die_width $die_height $tile_width $tile_height [ord::dbu_to_microns $pitch_x] \
-  [ord::dbu_to_microns [expr {$north_y - $south_y - [$master getHeight]}]]]
+puts [format "floorplan: die %.3f x %.0f um, tile %.3f x %.3f um, column pitch %.3f um, spine %.3f um,\
+  %d channel rows removed" $die_width $die_height $tile_width $tile_height [ord::dbu_to_microns $pitch_x] \
+  [ord::dbu_to_microns $spine_dbu] $removed]

@@ -45,15 +45,14 @@ $(BUILD)/tif_top/5_grt.hash: $(BUILD)/tif_top/5_place.odb FORCE
 $(BUILD)/tif_top/5_grt.odb: $(BUILD)/tif_top/5_grt.hash
 	$(call flow_run,tif_top,5_grt,$(OPENROAD) -no_init -exit flow/tif_top/global_route.tcl)
 
-# The clock tree stage is followed by buffers for its long leaf nets and ahead of the tiles'
-# scan inputs, before global route repairs the rest.
+# The clock tree stage is followed by buffers ahead of the tiles' scan inputs, before
+# global route repairs the rest.
 $(BUILD)/tif_top/6_cts.hash: $(BUILD)/tif_top/5_place.odb FORCE
-	$(call flow_stamp,$@,$< flow/cts.tcl flow/tif_top/clock_leaves.tcl flow/tif_top/scan_hold.tcl \
+	$(call flow_stamp,$@,$< flow/cts.tcl flow/tif_top/scan_hold.tcl \
 	  constraints/tif_top_flow.sdc $(call flow_open,tif_top))
 
 $(BUILD)/tif_top/6_cts.odb: $(BUILD)/tif_top/6_cts.hash
 	$(call flow_run,tif_top,6_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
-	$(call flow_run,tif_top,6_clock_leaves,$(OPENROAD) -no_init -exit flow/tif_top/clock_leaves.tcl)
 	$(call flow_run,tif_top,6_scan_hold,$(OPENROAD) -no_init -exit flow/tif_top/scan_hold.tcl)
 
 # Klayout reads the LEFs from its own working folder, so the tile's LEF path is absolute.
