@@ -12,8 +12,15 @@ read_sdc constraints/${level}_flow.sdc
 # on M4 and M5, so they are built and timed with M5's resistance.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
+if {$cts_script ne ""} {
+  source $cts_script
+  cts_before_tree
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_sink_args
+if {$cts_script ne ""} {
+  cts_after_tree
+}
 estimate_parasitics -placement
 detailed_placement
 

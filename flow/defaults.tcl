@@ -10,10 +10,12 @@ set hold_margin 0
 set cts_setup_margin 0
 set grt_setup_margin 0
 set slew_margin 0
+set eco_hold_margin 0
 set clock_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_sink_args {}
+set cts_script {}
 set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_layer M4

@@ -93,6 +93,16 @@ set place_density 0.60
 # The register tree's clusters are kept small, so that each leaf buffer sits among
 # its registers and the clock pins see less than 60 ps at TT.
 set cts_sink_args {-sink_clustering_size 10 -sink_clustering_max_diameter 30}
+
+# the tiles' clk tree along the spine, built and balanced by cts_script
+set cts_script flow/tif_top/tile_clock.tcl
+set tile_clock_port clk
+set tile_clock_pin clk
+set tile_clock_buffer BUFx12_ASAP7_75t_L
+set tile_clock_delay_buffer BUFx4_ASAP7_75t_L
+set tile_clock_trunk_step 70.0
+set tile_clock_root_offset 3.0
+set tile_clock_tolerance 12.0
 set setup_margin 0
 set cts_setup_margin 50
 set grt_setup_margin 50

@@ -48,7 +48,7 @@ $(BUILD)/tif_top/5_grt.odb: $(BUILD)/tif_top/5_grt.hash
 # The clock tree stage is followed by buffers ahead of the tiles' scan inputs, before
 # global route repairs the rest.
 $(BUILD)/tif_top/6_cts.hash: $(BUILD)/tif_top/5_place.odb FORCE
-	$(call flow_stamp,$@,$< flow/cts.tcl flow/tif_top/scan_hold.tcl \
+	$(call flow_stamp,$@,$< flow/cts.tcl flow/tif_top/tile_clock.tcl flow/tif_top/scan_hold.tcl \
 	  constraints/tif_top_flow.sdc $(call flow_open,tif_top))
 
 $(BUILD)/tif_top/6_cts.odb: $(BUILD)/tif_top/6_cts.hash

@@ -1,0 +1,232 @@
+# The tiles' clk pins face each other across the spine in four columns 100 um apart.
+# They get a tree of their own along the spine: a trunk from the clock port to the
+# spine's middle, then an H-tree of equal branches (100 um, then 50 um) to a buffer
+# between the two pins of each column. The builder's own tree spread these pins over
+# 254 to 306 ps at SS, because its branch points fell on the tiles and were moved
+# into the spine. The registers' tree is built by clock_tree_synthesis while the tile
+# pins are held apart, and the two are then balanced at the root against the tiles'
+# insertion delay from their views.
+
+proc tile_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::tile_pattern [$inst getName]]} {
+      lappend pins [$inst findITerm $::tile_clock_pin]
+    }
+  }
+  return $pins
+}
+
+proc place_cell {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+# before the register tree: the tile pins leave the clock net
+proc tile_clock_detach {} {
+  set pins [tile_clock_pins]
+  set nets [lsort -unique [lmap iterm $pins {$iterm getNet}]]
+  if {[llength $pins] != 8 || [llength $nets] != 1 || $nets eq "NULL"} {
+    error "tile_clock: the tiles' $::tile_clock_pin pins are not on one clock net"
+  }
+  set held [clock_net tile_clock_held]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $held
+  }
+}
+
+proc cts_before_tree {} {
+  tile_clock_detach
+}
+
+proc cts_after_tree {} {
+  set root [tile_clock_build]
+  set_propagated_clock [all_clocks]
+  set report [open $::out/reports/6_tile_clock.txt w]
+  tile_clock_balance $root $report
+  close $report
+}
+
+# after the register tree: the spine tree from the port to the tile pins
+proc tile_clock_build {} {
+  set block [ord::get_db_block]
+  set held [$block findNet tile_clock_held]
+  set port_net [[$block findBTerm $::tile_clock_port] getNet]
+
+  # columns, west to east, each with its two pins
+  set columns {}
+  foreach iterm [$held getITerms] {
+    lassign [pin_centre $iterm] x y
+    dict lappend columns [format %.3f $x] $iterm
+  }
+  set taps [lsort -real [dict keys $columns]]
+  if {[llength $taps] != 4} {
+    error "tile_clock: expected four columns of tile clock pins, found [llength $taps]"
+  }
+  set ys [lmap iterm [$held getITerms] {lindex [pin_centre $iterm] 1}]
+  set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+
+  # column buffers, each between its two pins
+  set column_nets {}
+  foreach x $taps {
+    set index [llength $column_nets]
+    set net [clock_net tile_clock_column_$index]
+    foreach iterm [dict get $columns $x] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set inst [place_cell $::tile_clock_buffer tile_clock_column_$index $x $spine_y]
+    [$inst findITerm Y] connect $net
+    lappend column_nets [list $x $inst]
+  }
+  odb::dbNet_destroy $held
+
+  # H-tree: two branch buffers over pairs of columns, one over both
+  set branches {}
+  foreach {west east} $column_nets {
+    set index [llength $branches]
+    set x [expr {([lindex $west 0] + [lindex $east 0]) / 2.0}]
+    set net [clock_net tile_clock_branch_$index]
+    [[lindex $west 1] findITerm A] connect $net
+    [[lindex $east 1] findITerm A] connect $net
+    set inst [place_cell $::tile_clock_buffer tile_clock_branch_$index $x $spine_y]
+    [$inst findITerm Y] connect $net
+    lappend branches [list $x $inst]
+  }
+  set centre_x [expr {([lindex $branches 0 0] + [lindex $branches 1 0]) / 2.0}]
+  set net [clock_net tile_clock_centre]
+  foreach branch $branches {
+    [[lindex $branch 1] findITerm A] connect $net
+  }
+  set centre [place_cell $::tile_clock_buffer tile_clock_centre $centre_x $spine_y]
+  [$centre findITerm Y] connect $net
+
+  # trunk from the port along the spine, a buffer every tile_clock_trunk_step
+  set port [lindex [$port_net getBTerms] 0]
+  set port_x [ord::dbu_to_microns [[$port getBBox] xCenter]]
+  set stages [expr {int(ceil(($centre_x - $port_x) / $::tile_clock_trunk_step))}]
+  set load $centre
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set x [expr {$port_x + $::tile_clock_root_offset + $stage * ($centre_x - $port_x - $::tile_clock_root_offset) / $stages}]
+    set net [clock_net tile_clock_trunk_$stage]
+    [$load findITerm A] connect $net
+    set load [place_cell $::tile_clock_buffer tile_clock_trunk_$stage $x $spine_y]
+    [$load findITerm Y] connect $net
+  }
+  [$load findITerm A] connect $port_net
+  return $load
+}
+
+# The tile side's arrival is its pin's plus the view's latest insertion (max_clock_tree_path
+# of the rising edge), since the registers at a tile's pins are among its latest.
+proc view_insertion {lib pin} {
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "tile_clock: no pin $pin in $lib"
+  }
+  set group [string range $text $start [expr {$start + 2000}]]
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $group -> value]} {
+    error "tile_clock: no max_clock_tree_path on $pin in $lib, so the tiles' insertion delay is unknown"
+  }
+  return $value
+}
+
+# registers of the top on paths to and from the tile pins
+proc top_boundary_clocks {} {
+  set clocks {}
+  foreach tile_pin [get_pins $::tile_pattern/*] {
+    set name [get_full_name $tile_pin]
+    if {![regexp {/(req_|fill_|hit_cores|ready)} $name]} {
+      continue
+    }
+    if {[get_property $tile_pin direction] eq "input"} {
+      foreach start [get_fanin -to $tile_pin -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+          dict set clocks [get_full_name $start] $start
+        }
+      }
+    } else {
+      foreach end [get_fanout -from $tile_pin -endpoints_only -flat] {
+        set end_name [get_full_name $end]
+        set clock_pin [get_pins -quiet [string range $end_name 0 [string last / $end_name]-1]/CLK]
+        if {[llength $clock_pin]} {
+          dict set clocks [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+  return [dict values $clocks]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# delay buffers at the root on the early side until the two sides are within half a buffer
+proc tile_clock_balance {root report} {
+  set insertion [view_insertion [lindex $::macro_libs 0] $::tile_clock_pin]
+  set tile_pins [get_pins $::tile_pattern/$::tile_clock_pin]
+  set top_pins [top_boundary_clocks]
+  set port_net [[[ord::get_db_block] findBTerm $::tile_clock_port] getNet]
+  set added 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    estimate_parasitics -placement
+    set tile_side [expr {[mean_arrival $tile_pins] + $insertion}]
+    set top_side [mean_arrival $top_pins]
+    set difference [expr {$top_side - $tile_side}]
+    puts $report [format "pass %2d  top registers %7.1f ps  tiles %7.1f ps (pins %.1f + view %.1f)  top - tiles %6.1f ps" \
+      $pass $top_side $tile_side [expr {$tile_side - $insertion}] $insertion $difference]
+    if {abs($difference) <= $::tile_clock_tolerance} {
+      break
+    }
+    if {$difference < 0} {
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      set side top
+    } else {
+      set loads [get_pins [$root getName]/A]
+      set side tiles
+    }
+    set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+    set inserted [insert_buffer -load_pins $loads -buffer_cell $::tile_clock_delay_buffer \
+      -buffer_name tile_clock_delay_$added -net_name tile_clock_delay_net_$added \
+      -location [list [expr {[ord::dbu_to_microns [$port_box xCenter]] + $::tile_clock_root_offset}] \
+        [ord::dbu_to_microns [$port_box yCenter]]]]
+    foreach iterm [[[ord::get_db_block] findInst [get_full_name $inserted]] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts $report "  delay buffer [get_full_name $inserted] on the $side side"
+    incr added
+  }
+  if {abs($difference) > $::tile_clock_tolerance} {
+    error "tile_clock: the sides are still [format %.1f $difference] ps apart after $added delay buffers"
+  }
+}
