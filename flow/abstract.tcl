@@ -124,7 +124,40 @@ puts -nonewline $stream [join $edited "\n"]
 close $stream
 puts "abstract: max_transition $input_transition ps on $limited inputs"
 
+# The tile's M6 carries only its grid, whose straps are its supply pins, so the LEF
+# leaves M6 open between them. The top's horizontal wires then pass over the tile rows
+# as well as along the spine, where global route overflowed (911) at the spine's west
+# end with every layer of the tile closed.
+set open_layer M6
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/tif_tile.lef
+  set stream [open $out/tif_tile.lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set kept {}
+  set in_obs 0
+  set skipping 0
+  set opened 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skipping 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set skipping [expr {$layer eq $open_layer}]
+      incr opened $skipping
+    }
+    if {!$skipping} {
+      lappend kept $line
+    }
+  }
+  if {$opened != 1} {
+    error "abstract: expected one $open_layer obstruction in the LEF, found $opened"
+  }
+  set stream [open $out/tif_tile.lef w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
+  puts "abstract: $open_layer left open over the tile except its supply pins"
 }
 puts "abstract: $out/tif_tile_$corner.lib from $odb with $sdc"
