@@ -56,8 +56,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # repair sees the shift paths through the clock gates as well as the functional ones.
 # Each scan port carries its shift budget and, added to it, its functional one, so that
 # the hold buffers for shift stay within the functional mode's 100 ps on scan_in. That
-# budget counts from the clock pin here, which is stricter than the functional mode's
-# single-cycle budget from the mean arrival with its two-cycle setup check.
+# budget has a single-cycle setup check here, which is stricter than the functional
+# mode's two-cycle one. It counts from the mean arrival, as in the functional mode,
+# because from the clock pin its hold check asked for the whole clock latency (over
+# 550 ps at SS) of delay cells on every scan_in.
 set tile_chains [llength [get_pins {u_tile_0/scan_in[*]}]]
 set chains [llength [get_ports {scan_in[*]}]]
 set ring_ends {}
@@ -74,8 +76,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set_input_delay {*}$clock -min 0 $input
   set_output_delay {*}$clock -max 2500 $output
   set_output_delay {*}$clock -min 0 $output
-  set_input_delay -clock clk -max 100 -add_delay $input
-  set_input_delay -clock clk -min 0 -add_delay $input
+  set_input_delay {*}$core -max 100 -add_delay $input
+  set_input_delay {*}$core -min 0 -add_delay $input
   if {$chain in $ring_ends} {
     set_output_delay {*}$ring -max 1800 -add_delay $output
     set_output_delay {*}$ring -min 0 -add_delay $output
