@@ -51,6 +51,13 @@ foreach net [dict keys $late_loads] {
   incr split
 }
 
+# Hold inside a block reads a few ps worse in the flat timing of the hierarchy than in
+# the block alone, so a routed block is repaired to a margin of its own here.
+if {$eco_hold_margin > 0} {
+  unset_dont_use HB*
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

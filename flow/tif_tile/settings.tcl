@@ -28,3 +28,6 @@ set hold_margin 10
 set cts_setup_margin 50
 set grt_setup_margin 50
 set slew_margin 20
+# The routed tile read +0.9 ps of hold at FF, and the top's flat timing reads hold
+# inside a tile up to 6 ps worse than the tile alone.
+set eco_hold_margin 8
