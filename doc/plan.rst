@@ -238,16 +238,19 @@ tests for delay faults (section 2.4).
 Floorplan
 ---------
 
-The floorplan follows the data flow. The tile outline below is that of the first routed tile. The plan
-fixes the outline at RTL freeze from that tile's measured area, and the attempts so far are described
-under Tile area.
+The floorplan follows the data flow. The outline was fixed at RTL freeze from the routed tile's measured
+area at 58% utilization (see Tile area).
 
 Die and tiles
 ~~~~~~~~~~~~~
 
-The die is about 450 x 150 um. The west strip (x below 55 um) holds the intake, the fill router, the
-collector, the reset synchronizers and the top's ports. The tiles sit in two rows of four with their pin
-edges facing the spine between the rows.
+The die is 416.16 x 150 um (62,424 um2). The west strip, west of the first column at x = 23.976 um,
+holds the intake, the fill router, the collector, the reset synchronizers and the buffers of every top
+port. Its rows end at the tiles' 1.08 um halo, as do the spine's. The tiles sit in two
+rows of four with their pin edges facing the spine between the rows. The core spans the tile rows only,
+so the 3.45 um strips between the tiles and the die's north and south edges hold no rows, rails or cells
+of the top. The channels between the columns carry wires only and have no rows either, so the top's own
+cells are in the west strip and the spine.
 
 .. list-table::
    :header-rows: 1
@@ -256,24 +259,29 @@ edges facing the spine between the rows.
    * - Item
      - Placement
    * - tile outline
-     - 90 x 62.1 um (1.45:1), spine edge north in the tile's own coordinates
+     - 90 x 65.61 um (1.37:1, 5,905 um2), spine edge north in the tile's own coordinates
    * - column of tile k
-     - k / 2, at x = 55 + 100 x column um, a pitch of twice the bump pitch
+     - k / 2, at x = 23.976 + 100.008 x column um
    * - row of tile k
-     - south row for even k in orientation R0, north row for odd k in orientation MX
+     - south row (y 3.45 to 69.06 um) for even k in orientation R0, north row (y 80.94 to 146.55 um)
+       for odd k in orientation MX
    * - channels between columns
-     - 10 um, at most 12 um
+     - 10.008 um, at most 12 um
    * - spine
-     - the 12 um channel between the rows (y 69 to 81 um)
+     - the 11.88 um channel between the rows (y 69.06 to 80.94 um, 44 rows), centred on a bump row
 
-MX flips the tile in y only, so both rows keep the same left-to-right pin order along the spine.
+MX flips the tile in y only, so both rows keep the same left-to-right pin order along the spine. The
+column pitch is 100 um rounded to the tiles' pin grid: a tile's x must be a multiple of the site width
+(0.054 um) and of the M3 pitch (0.036 um), so that its pins stay on the top's tracks, and the nearest
+multiple of 0.108 um is 100.008 um. The last column then sits 24 nm east of the bump grid's pitch, which
+no bump or strap of the grid can see (the M8 and M9 straps are 1.6 um wide and the bump pads 16 um).
 
 Spine
 ~~~~~
 
 The spine registers sit at the spine's west end, so every bus crosses the spine once and runs one way.
-Its repeaters sit in the channel. The table compares the wires with the horizontal tracks of the 12 um
-channel.
+Its repeaters, the shift-mode hold buffers of tile pairs 1 to 3 and the lane selects sit in the spine.
+The table compares the wires at the spine's west end with its horizontal tracks.
 
 .. list-table::
    :header-rows: 1
@@ -297,21 +305,20 @@ channel.
    * - clocks, resets, test controls
      - 10
      -
-   * - M2, six signal tracks in each 0.27 um row
+   * - tiles' scan chains, in and out
+     - 192
      -
-     - 266
-   * - M4 at a pitch of 0.048 um
+   * - M2, M4 and M6 over 11.88 um at global route
      -
-     - 250
-   * - M6 at a pitch of 0.064 um
-     -
-     - 187
+     - 741
    * - total
-     - 341
-     - 703
+     - 533
+     - 741
 
-The spine needs about half of its tracks, which leaves room for the top's M6 straps in the channel and
-for the repeaters' pin access.
+The scan chains run at 200 MHz with a 2.5 ns budget, so they need no register in the spine. Global route
+of the placed top found at most 383 nets across any cut of the spine (at x = 69 um), against 397 before
+the scan chains moved onto it, because the fill and request buses now leave the west strip over a
+shorter distance (run record Pins on their edges).
 
 Tile area
 ~~~~~~~~~
@@ -325,50 +332,48 @@ area is estimated from the cell count as follows.
 
    * - Step (estimate)
      - Area
-   * - 4,050 flops at 0.292 um2 (``DFFHQNx1``)
-     - 1,180 um2
-   * - 20,950 other cells at about 0.07 um2
-     - 1,470 um2
-   * - synthesized tile
-     - 2,650 um2
-   * - with scan flops (0.365 um2 for ``SDFHx1``)
-     - 2,950 um2
+   * - synthesized tile at ``ENTRIES`` = 3 (22,355 cells, 3,297 flops), measured
+     - 2,510 um2
+   * - with scan flops (0.073 um2 more for each ``SDFHx1``)
+     - 2,750 um2
    * - with repair and clock tree, 8 to 24% more
-     - 3,190 to 3,650 um2
+     - 2,970 to 3,410 um2
    * - core area at 58%
-     - 5,500 to 6,300 um2
+     - 5,120 to 5,880 um2
 
 ``ENTRIES`` was set at the first synthesis to come nearest 25,000 cells per tile, which gave 3. Four
-entries would add about 700 flops and 250 um2, beyond what the die can hold at 58%.
+entries would add about 700 flops and 250 um2.
 
-At 90 x 62.1 um the routed tile's cells and taps take 3,205 um2 of a 5,263 um2 core, 60.9%, which misses
-the 58% target. A core of 3,205 / 0.58 = 5,526 um2 or more meets it. Taller tiles (66.69, 65.61 and
-64.53 um) left too little room between the tile rows and the die edge. At 66.69 um the top's scan port
-buffers found no row. At 65.61 and 64.53 um the strips between the core edge and the tiles' grid halo were
-1.6 to 1.9 um, and the top's power grid could not join their rails to M7 (PDN-0179), while strips of
-3.9 um and 4.2 um pass. A tile of 94 x 62.37 um (core 5,530 um2), with the west strip at 51 um and 6 um
-channels, passed the top's grid, placement and global route. The tile itself came out of global route
-with -38.3 ps of setup and 3,217 um2 of cells (58.6% of its core before taps), because its longer wires
-took more repair, and its detailed route kept one M2 short through 43 iterations and was stopped. The
-release keeps the 90 x 62.1 um tile, and the utilization target stays open.
+The first routed tile (90 x 62.1 um) took 3,205 um2 of cells and taps in a 5,263 um2 core, 60.9%. A core
+of 3,205 / 0.58 = 5,526 um2 or more meets the target, so the tile grew to 65.61 um (243 rows), a core of
+87.80 x 63.45 um (5,571 um2) and a die of 5,905 um2. The same cells would take 57.5% of it. One row
+fewer (57.8%) would leave 0.2% for the run-to-run change in repair, which is more than that (3,150 to
+3,217 um2 of cells at global route in the runs so far). The width stays at 90 um so that the channels stay
+10 um at the 100 um column pitch. Taller tiles had failed in the top before, because its scan port
+buffers and power rails sat in the thin strips between the tile rows and the die edge. With every port on
+the west edge and no rows in those strips, both causes are gone. The record of the attempts is the run
+record Tile outline at RTL freeze.
 
 Pins
 ~~~~
 
-Every wide interface of the tile is on its spine edge, in the spine's pin order from west to east:
+Every pin of the tile is on its spine edge, on M3, in the spine's pin order from west to east:
 ``hit_cores`` and ``ready``, ``req_valid`` and ``req_data``, then ``clk``, ``rst``, ``scan_clk``,
 ``test_mode`` and ``scan_en``, then ``fill_valid`` and ``fill_data``, and last the ring's clock, reset
 and ports. The hits return west, so they leave from the end nearest the spine's return register. The
 clocks sit between the request and fill buses, so that the tile's clock roots are near the middle of the
-edge, and the ring ports are last because the ring advances east from column to column. The tile's
-``scan_in`` and ``scan_out`` are on its outer edge. Tile pins are on M3, one every 0.432 um (12 tracks),
-with 1 um between groups.
+edge, and the ring ports are last because the ring advances east from column to column. Each scan chain
+is a vertical stripe of the tile, and its ``scan_in`` and ``scan_out`` pair sits in the order where the
+edge passes over the middle of its stripe (chain n near x = 3.75 + 7.5n um), inside whichever group
+is there and with no gap of its own. The chain runs from the spine edge down the west half of its
+stripe and back up the east half. Pins are one every 0.36 um (10 tracks), with 1 um between groups, and
+where a scan pair is wanted under pins already placed the rest move east by a pitch.
 
-The top's wide interfaces are on the west edge on M4, from south to north: ``target_*``, ``inv_*``, the
-clocks and resets on the spine's centre line, ``fill_*``, the ring ports, then the test controls, scan
-clocks and the top's own scan ports. The request and fill ports flank the spine's west end, where the
-intake and router feed the spine registers. The tiles' scan ports are on the die's north and south edges,
-which the tiles' outer edges face.
+Every port of the top is on the west edge on M4, centred on the spine, from south to north:
+``scan_in``, ``target_*``, ``inv_*``, the clocks, resets and test controls, ``fill_*``, the ring ports
+and ``scan_out``. The request and fill ports flank the spine's west end, where the intake and router
+feed the spine registers. The scan ports of the tiles' chains and of the top's own three are wide
+interfaces like the others, and their nets run along the spine to the tiles' spine edges.
 
 .. list-table::
    :header-rows: 1
@@ -378,33 +383,29 @@ which the tiles' outer edges face.
      - Pins
      - Room
    * - tile spine edge (90 um)
-     - 187
-     - one pin every 0.432 um on M3, 12 tracks
-   * - tile outer edge
-     - 2 x ``TILE_SCAN_CHAINS``
-     - ample
-   * - top west edge (150 um)
-     - 370
-     - about 107 um at a pitch of 0.288 um (six M4 tracks)
-   * - die north and south edges
-     - 4 x 2 x ``TILE_SCAN_CHAINS`` each
-     - ample
+     - 211
+     - about 83 um from the first scan pair (x = 3.6 um) to the last pin, at a pitch of 0.36 um on M3
+       (10 tracks)
+   * - top west edge (150 um, 143.1 um beside the core)
+     - 562
+     - 140.6 um at a pitch of 0.24 um on M4 (5 tracks), y 4.68 to 145.32 um
 
 Bumps
 ~~~~~
 
 Supply enters from bumps on a 50 um grid at (25 + 50i, 25 + 50j) um, with VDD where i + j is even and VSS
-where it is odd. The spine's centre line (y = 75 um) is on a bump row and the column pitch is an even
-multiple of the bump pitch. Every tile, mirrored or not, therefore sees a VSS bump 20 um and a VDD bump
-70 um from its west edge, both 44 um from its spine edge.
+where it is odd. The spine's centre line (y = 75 um) is on a bump row and the column pitch is twice the
+bump pitch. Every tile, mirrored or not, therefore sees bumps 1.0 um and 51.0 um from its west edge
+(1.024 um in the first column, 1.000 um in the last), both 44.06 um from its spine edge, with the same
+nets at the same positions.
 
 Power grid and IR drop
 ----------------------
 
 The tile grid has M1 and M2 followpins, M5 straps spaced to leave tracks for the request bus, and M6
 straps that are the tile's supply pins. The top has followpins with M5 and M6 straps in its own
-standard-cell areas (the west strip and the channels), M7 straps joining the tiles' M6 pins to M8, and
-wide M8 and M9 meshes. The top's IR sources are points on the M9 straps under each bump.
+standard-cell areas (the west strip and the spine), M7 straps every 10.8 um over the whole core, which
+join those M6 straps and the tiles' M6 pins to M8, and wide M8 and M9 meshes. The M8 and M9 straps run in VDD and VSS pairs centred on every bump row and column. The top's IR sources are points on the M9 straps under each bump.
 
 The static limit of 3% per rail is shared out between the levels, because their drops add. The tile
 takes 1.0% and the top 2.0%. Functional drop is measured at 1.25 times the power virus, and static drop is
