@@ -270,7 +270,7 @@ Filter function
 Summary tables
 ~~~~~~~~~~~~~~
 
-Every core has ``ENTRIES`` entries (4 in this design, and the RTL supports 3 to 6). An entry
+Every core has ``ENTRIES`` entries (3 in this design, and the RTL supports 3 to 6). An entry
 (``tif_pkg::entry_t``) holds a valid bit, an all-contexts flag, ``context_id`` (12 bits), ``base_page``
 (36), ``log2_size`` (6, from 0 to 36) and ``granule`` (2). Its region runs from the base to the last page
 base | (2^size - 1), and the base is always aligned to the size.

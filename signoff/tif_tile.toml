@@ -104,3 +104,17 @@ scheme = "qualified"
 from = ["u_config.status_hold[*]_reg"]
 to = ["u_node.status_shadow[*]_reg"]
 reason = "status held for 32 clk cycles after each toggle, loaded into the ring shadow on a change of the synchronized status_toggle"
+
+# the tile at its own ports: idle hits, the configuration and status crossings, resets and shift mode
+[[extra_bench]]
+top = "tif_tile_tb"
+files = ["tb/tile/tif_tile_tb.sv"]
+plusargs = [
+  "+test=requests +seed=1",
+  "+test=requests +seed=2",
+  "+test=config",
+  "+test=config +ring_ratio=6",
+  "+test=resets",
+  "+test=resets +ring_ratio=6",
+  "+test=shift",
+]
