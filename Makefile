@@ -1,6 +1,10 @@
 BUILD ?= build
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# threads beside the builds and the flat timing in make signoff
+SIGNOFF_TILE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
+FLAT_TIMING_FINAL_JOBS ?= 2
 PYTHON ?= python3
 
 .PHONY: test test-steps model check-model signoff-function signoff-mutants signoff-early check-own check-placed-fault
@@ -11,10 +15,11 @@ include mk/own_checks.mk
 include mk/flat_timing.mk
 include tests/cases/floorplan.mk
 include mk/handoff.mk
+include tests/cases/tile_bench.mk
 
 # the project's test command, run by CI, one step after another
 TEST_STEPS = check-model signoff-function signoff-mutants tif_tile-place check-placed-tif_tile check-placed-fault \
-  signoff-early check-floorplan check-floorplan-moved check-own
+  signoff-early check-floorplan check-floorplan-moved check-own check-tile-bench-fault
 
 test: $(TEST_STEPS)
 
@@ -74,53 +79,90 @@ signoff/tif_top_bumps.toml: $(BUILD)/tif_top/power_sources.toml
 	cp $< $@
 
 # every level from RTL to GDS, then sign-off and the project's own checks on the final databases
-# Every step runs even when an earlier check fails, and the target fails unless each signoff run
-# says SIGNOFF PASS and each own check passes. The summary is build/signoff/summary.txt.
+# Each step leaves a result line in build/signoff/steps, and every step runs even when another
+# fails. The tile's checks run while the top is built, and the top's sign-off beside its flat
+# timing, at about 15 threads in all. The target fails unless each signoff run says SIGNOFF
+# PASS and each own check passes. The summary is build/signoff/summary.txt.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TILE_VIEWS = TILE_VIEWS=$(BUILD)/tif_tile/views TILE_GDS=$(BUILD)/tif_tile/11_eco.gds
 TILE_SHIFT_POWER = -D power_mode=shift -D power_run=test=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
 FINAL_NETLISTS = NETLIST=$(BUILD)/tif_top/11_eco.v TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v
-SIGNOFF_STEPS = signoff-tile signoff-tile-shift signoff-top signoff-top-shift check-layout-tif_tile \
-  check-layout-tif_top check-flat-timing-final check-four-state-final check-scan-shift-final
+SIGNOFF_STEPS = build-tile build-top signoff-tile signoff-tile-shift signoff-top signoff-top-shift \
+  check-layout-tif_tile check-layout-tif_top check-flat-timing-final check-four-state-final \
+  check-scan-shift-final
+SIGNOFF_STEP_DIR = $(BUILD)/signoff/steps
 
-.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-build signoff-steps build-tile build-top $(SIGNOFF_STEPS:%=step-%) \
+  $(filter-out build-tile build-top,$(SIGNOFF_STEPS))
 
 signoff:
-	@mkdir -p $(BUILD)/signoff
+	@rm -rf $(SIGNOFF_STEP_DIR)
+	@mkdir -p $(SIGNOFF_STEP_DIR)
 	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory signoff-build || exit 1; \
-	  echo "build to GDS $$(( $$(date +%s) - start )) s" > $(BUILD)/signoff/summary.txt; \
-	  failed=0; \
+	  $(MAKE) --no-print-directory -j 4 signoff-steps; \
 	  for step in $(SIGNOFF_STEPS); do \
-	    step_start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	    echo "$$step $$result $$(( $$(date +%s) - step_start )) s" >> $(BUILD)/signoff/summary.txt; \
-	  done; \
+	    cat $(SIGNOFF_STEP_DIR)/$$step.result 2>/dev/null || echo "$$step FAIL: no result"; \
+	  done > $(BUILD)/signoff/summary.txt; \
+	  failed=$$(grep -c FAIL $(BUILD)/signoff/summary.txt); \
 	  echo "total $$(( $$(date +%s) - start )) s, $$failed steps failed" >> $(BUILD)/signoff/summary.txt; \
 	  cat $(BUILD)/signoff/summary.txt; \
 	  [ $$failed -eq 0 ]
 
-signoff-build:
+signoff-steps: $(SIGNOFF_STEPS:%=step-%)
+
+# one step, its log and its result line
+signoff_step = @start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_STEP_DIR)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+  echo "$(1) $$result $$(( $$(date +%s) - start )) s, ended $$(date -u +%H:%M)" | tee $(SIGNOFF_STEP_DIR)/$(1).result
+
+step-build-tile:
+	$(call signoff_step,build-tile)
+step-build-top: step-build-tile
+	$(call signoff_step,build-top)
+step-signoff-tile: step-build-tile
+	$(call signoff_step,signoff-tile)
+step-signoff-tile-shift: step-signoff-tile
+	$(call signoff_step,signoff-tile-shift)
+step-check-layout-tif_tile: step-build-tile
+	$(call signoff_step,check-layout-tif_tile)
+step-signoff-top: step-build-top step-signoff-tile
+	$(call signoff_step,signoff-top)
+step-signoff-top-shift: step-build-top step-signoff-tile-shift step-signoff-top
+	$(call signoff_step,signoff-top-shift)
+step-check-layout-tif_top: step-build-top step-check-layout-tif_tile
+	$(call signoff_step,check-layout-tif_top)
+step-check-flat-timing-final: step-build-top
+	$(call signoff_step,check-flat-timing-final)
+step-check-four-state-final: step-build-top
+	$(call signoff_step,check-four-state-final)
+step-check-scan-shift-final: step-build-top step-check-four-state-final
+	$(call signoff_step,check-scan-shift-final)
+
+signoff-build: build-tile build-top
+
+build-tile:
 	$(MAKE) tif_tile-eco tif_tile-views
+
+build-top:
 	$(MAKE) tif_top-eco $(SIGNOFF_TILE_VIEWS)
 
 signoff-tile:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/tif_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tif_tile \
+	$(SIGNOFF) run signoff/tif_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tif_tile \
 	  > $(BUILD)/signoff/tif_tile.log 2>&1; tail -3 $(BUILD)/signoff/tif_tile.log
 	tail -1 $(BUILD)/signoff/tif_tile.log | grep -q '^SIGNOFF PASS'
 
 signoff-tile-shift:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/tif_tile.toml --only power,ir $(TILE_SHIFT_POWER) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/tif_tile.toml --only power,ir $(TILE_SHIFT_POWER) -j $(SIGNOFF_TILE_JOBS) \
 	  --out $(BUILD)/signoff/tif_tile_shift > $(BUILD)/signoff/tif_tile_shift.log 2>&1; \
 	  tail -3 $(BUILD)/signoff/tif_tile_shift.log
 	! grep -E '^(FAIL|ERROR|OPEN) |SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_tile_shift.log
 
 signoff-top:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/tif_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tif_top \
+	$(SIGNOFF) run signoff/tif_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tif_top \
 	  > $(BUILD)/signoff/tif_top.log 2>&1; tail -3 $(BUILD)/signoff/tif_top.log
 	tail -1 $(BUILD)/signoff/tif_top.log | grep -q '^SIGNOFF PASS'
 
@@ -146,7 +188,7 @@ check-layout-tif_tile check-layout-tif_top: check-layout-%:
 	  grep -E '^(PASS|FAIL|SKIP)' $(BUILD)/check/$*_final.log; exit $$status
 
 check-flat-timing-final:
-	$(MAKE) --no-print-directory check-flat-timing TOP_NETLIST=$(BUILD)/tif_top/11_eco.v \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TIMING_JOBS=$(FLAT_TIMING_FINAL_JOBS) TOP_NETLIST=$(BUILD)/tif_top/11_eco.v \
 	  TOP_SPEF=$(BUILD)/tif_top/11_eco.spef TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v TILE_SPEF=$(BUILD)/tif_tile/11_eco.spef \
 	  FLAT_TIMING_SDC_func=constraints/tif_top_flat_func.sdc
 

@@ -22,8 +22,7 @@ if {$cts_script ne ""} {
   cts_after_tree
 }
 estimate_parasitics -placement
-detailed_placement
-
+legalize
 # Port budgets move to the registers' mean clock arrival once the tree exists, so the
 # SDC is read again before any repair.
 read_built_constraints constraints/${level}_flow.sdc
@@ -36,15 +35,14 @@ tee -append -file $out/reports/6_cts_tree.txt {report_clock_latency}
 # the tree stage repairs to a margin of its own.
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-detailed_placement
-
+legalize
 # hold repair at SS and FF
 # The hold buffers (HB) are barred from synthesis, where ABC would use them to buffer
 # fanout, and are freed here, where they are the cheapest delay.
 unset_dont_use HB*
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -58,7 +58,7 @@ if {$eco_hold_margin > 0} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
 
-detailed_placement
+legalize
 check_placement -verbose
 global_route -end_incremental
 

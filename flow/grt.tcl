@@ -22,7 +22,7 @@ tee -append -file $report {report_worst_slack -min -digits 1}
 # Slew and capacitance keep a margin, because the extracted wires load the drivers more.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/reports/7_grt_congestion_design.rpt
 
 # Placement estimates read 75 to 150 ps optimistic against the routed wires, so setup
@@ -34,7 +34,7 @@ unset_dont_use HB*
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $out/reports/7_grt_congestion_hold.rpt
 
 # Rerouting the nets that repair has changed costs up to 45 ps on the merge path, because
@@ -45,7 +45,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $out/reports/7_grt_congestion_setup_$round.rpt
 }
 check_placement -verbose

@@ -85,6 +85,16 @@ proc read_built_constraints {sdc} {
   set_propagated_clock [all_clocks]
 }
 
+# Detailed placement within the level's displacement limit, if it sets one.
+proc legalize {} {
+  global placement_displacement
+  if {[llength $placement_displacement]} {
+    detailed_placement -max_displacement $placement_displacement
+  } else {
+    detailed_placement
+  }
+}
+
 # settings of the routing stages
 proc set_routing_stack {} {
   global min_routing_layer max_routing_layer min_clock_layer routing_adjustment

@@ -18,13 +18,13 @@ buffer_ports -inputs -outputs
 repair_design
 
 # legalization
-detailed_placement
+legalize
 optimize_mirroring
 
 # setup repair at SS
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 
 # reports

@@ -49,7 +49,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   estimate_parasitics -placement
 }
 
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

@@ -111,6 +111,12 @@ set hold_margin 30
 set min_routing_layer M2
 set max_routing_layer M7
 
+# Repair after global route puts repeaters along wires that pass over the tiles, up to
+# 33 um from the nearest row in the spine, and no rows are left in the column channels
+# or the edge strips. Legalization may move a cell that far (100 um along x, 40 um
+# along y), where the default (27 um) left 14 repeaters without a place.
+set placement_displacement {100 40}
+
 # delay cells ahead of the tiles' scan_in pins, with their delay at SS and FF
 # Buffers are used rather than hold cells, which are far slower on a falling edge at SS
 # and so use up the functional budget on scan_in before FF hold is met.
