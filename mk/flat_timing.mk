@@ -18,21 +18,27 @@ flat_tile_netlist = $(or $(TILE_NETLIST),$(BUILD)/tif_tile/11_eco.v)
 flat_tile_spef = $(or $(TILE_SPEF),$(BUILD)/tif_tile/11_eco.spef)
 flat_inputs = $(flat_top_netlist) $(flat_top_spef) $(flat_tile_netlist) $(flat_tile_spef)
 
-.PHONY: check-flat-timing check-flat-timing-fault flat-timing-fault-setup flat-timing-fault-skew
+.PHONY: check-flat-timing check-flat-timing-fault flat-timing-fault-setup flat-timing-fault-skew flat-timing-fault-port
 
 # one session: mode, corner, output name without suffix, case constraints
-# a session that ends without a verdict on both items, or with a status that its
+# a session that ends without exactly one verdict on each item, or with a status that its
 # verdicts do not explain, gets a FAIL line of its own
+FLAT_TIMING_ITEMS := flat_timing port_paths port_skew
 flat_timing_session = mkdir -p $(dir $(3)); start=$$(date +%s); \
   MODE=$(1) CORNER=$(2) CASE_SDC="$(4)" FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(flat_top_netlist) \
     TOP_SPEF=$(flat_top_spef) TILE_NETLIST=$(flat_tile_netlist) TILE_SPEF=$(flat_tile_spef) \
     timeout $(FLAT_TIMING_TIMEOUT) $(STA) -no_init -threads 4 -exit scripts/flat_timing.tcl > $(3).log 2>&1; \
   status=$$?; \
   grep -E '^(PASS|FAIL) ' $(3).log > $(3).result; \
-  verdicts=$$(grep -cE '^(PASS|FAIL) (flat_timing|port_skew) ' $(3).result); \
+  missing=""; \
+  for item in $(FLAT_TIMING_ITEMS); do \
+    [ $$(grep -cE "^(PASS|FAIL) $$item $(1) $(2): " $(3).result) -eq 1 ] || missing="$$missing $$item"; \
+  done; \
   failures=$$(grep -c '^FAIL ' $(3).result); \
-  if [ $$verdicts -ne 2 ] || { [ $$status -ne 0 ] && [ $$failures -eq 0 ]; }; then \
-    echo "FAIL session $(1) $(2): exit status $$status, $$verdicts verdicts in $(3).log" >> $(3).result; \
+  if [ -n "$$missing" ]; then \
+    echo "FAIL session $(1) $(2): exit status $$status, no single verdict on$$missing in $(3).log" >> $(3).result; \
+  elif [ $$status -ne 0 ] && [ $$failures -eq 0 ]; then \
+    echo "FAIL session $(1) $(2): exit status $$status without a FAIL verdict in $(3).log" >> $(3).result; \
   fi; \
   echo "session $(1) $(2): exit status $$status, $$(( $$(date +%s) - start )) s" >> $(3).result
 
@@ -55,7 +61,8 @@ check-flat-timing:
 	@! grep -q '^FAIL' $(FLAT_TIMING_OUT)/summary.txt
 
 # each case must fail on its own item: a setup uncertainty beyond every clk path's slack,
-# and tile 3's clock delayed on the net into its clock pin
+# tile 3's clock delayed on the net into its clock pin, and an output budget on inv_ready
+# that leaves less of the period than any register's clock to output
 FLAT_TIMING_CASES := tests/cases/flat_timing
 FLAT_TIMING_FAULT_CORNER ?= TT
 FLAT_TIMING_FAULT_OUT := $(FLAT_TIMING_OUT)/fault
@@ -66,13 +73,18 @@ flat-timing-fault-setup:
 flat-timing-fault-skew:
 	@$(call flat_timing_session,func,$(FLAT_TIMING_FAULT_CORNER),$(FLAT_TIMING_FAULT_OUT)/skew,$(FLAT_TIMING_CASES)/tile_clock_late.sdc)
 
+flat-timing-fault-port:
+	@$(call flat_timing_session,func,$(FLAT_TIMING_FAULT_CORNER),$(FLAT_TIMING_FAULT_OUT)/port,$(FLAT_TIMING_CASES)/output_budget.sdc)
+
 check-flat-timing-fault:
 	@mkdir -p $(FLAT_TIMING_FAULT_OUT)
 	@rm -f $(FLAT_TIMING_FAULT_OUT)/*.result
-	@$(flat_timing_make) -j 2 flat-timing-fault-setup flat-timing-fault-skew
-	@cat $(FLAT_TIMING_FAULT_OUT)/setup.result $(FLAT_TIMING_FAULT_OUT)/skew.result
+	@$(flat_timing_make) -j 3 flat-timing-fault-setup flat-timing-fault-skew flat-timing-fault-port
+	@cat $(FLAT_TIMING_FAULT_OUT)/setup.result $(FLAT_TIMING_FAULT_OUT)/skew.result $(FLAT_TIMING_FAULT_OUT)/port.result
 	@grep -q '^session .*: exit status [1-9]' $(FLAT_TIMING_FAULT_OUT)/setup.result
 	@grep -q '^FAIL flat_timing func $(FLAT_TIMING_FAULT_CORNER): setup WNS -' $(FLAT_TIMING_FAULT_OUT)/setup.result
 	@grep -q '^session .*: exit status [1-9]' $(FLAT_TIMING_FAULT_OUT)/skew.result
 	@grep -q '^FAIL port_skew func $(FLAT_TIMING_FAULT_CORNER): .* worst u_tile_3/' $(FLAT_TIMING_FAULT_OUT)/skew.result
-	@echo "PASS check-flat-timing-fault: both cases fail on their own item"
+	@grep -q '^session .*: exit status [1-9]' $(FLAT_TIMING_FAULT_OUT)/port.result
+	@grep -q '^FAIL port_paths func $(FLAT_TIMING_FAULT_CORNER): setup WNS -[0-9.]* ps at inv_ready (' $(FLAT_TIMING_FAULT_OUT)/port.result
+	@echo "PASS check-flat-timing-fault: all three cases fail on their own item"

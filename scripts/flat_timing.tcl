@@ -24,7 +24,7 @@ proc judge {key passed figures} {
 # a missing or wrong input fails every item not yet judged
 proc give_up {reason} {
   global judged
-  foreach key {flat_timing port_skew} {
+  foreach key {flat_timing port_paths port_skew} {
     if {$key ni $judged} {
       judge $key 0 "not judged, $reason"
     }
@@ -44,6 +44,10 @@ proc spef_design {file} {
 
 proc ps {value} {
   return [format %.1f $value]
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e9}]
 }
 
 proc instance_of {pin} {
@@ -181,9 +185,32 @@ report_checks -path_delay max -fields {slew cap}
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -fields {slew cap}
 
-# Port paths are reported and not judged here. Their budgets count from the mean arrival at
-# the top's own registers, which the top's sign-off run measures, while this session's mean
-# takes in the tiles' registers as well.
+# clock gating checks
+set gated {}
+set gate_setup {}
+set gate_hold {}
+foreach pin $dont_care {
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {![finite $setup] || ![finite $hold]} continue
+  dict set gated [instance_of $pin] 1
+  if {$gate_setup eq "" || $setup < [lindex $gate_setup 0]} {
+    set gate_setup [list $setup $pin]
+  }
+  if {$gate_hold eq "" || $hold < [lindex $gate_hold 0]} {
+    set gate_hold [list $hold $pin]
+  }
+}
+if {[dict size $gated]} {
+  puts "clock gating checks: [dict size $gated] of [llength $clock_gates] gates timed on a free pin,\
+    worst setup [ps [lindex $gate_setup 0]] ps at [get_full_name [lindex $gate_setup 1]],\
+    worst hold [ps [lindex $gate_hold 0]] ps at [get_full_name [lindex $gate_hold 1]]"
+  report_checks -path_delay min -to [lindex $gate_hold 1]
+} else {
+  puts "clock gating checks: none of [llength $clock_gates] gates timed on a free pin"
+}
+
+# paths between registers
 set figures {}
 set met 1
 foreach {check side} {setup max hold min} {
@@ -207,13 +234,106 @@ foreach {check side} {setup max hold min} {
     }
   }
   lappend figures "$check WNS [ps $worst] ps TNS [ps [total_negative_slack -$side]] ps\
-    ($violated endpoints, $at_ports on port paths, not judged)"
+    ($violated endpoints, $at_ports on port paths)"
   if {$worst_inside ne ""} {
     lappend figures "$check worst between registers [ps $worst_inside] ps"
     set met 0
   }
 }
 judge flat_timing $met [join $figures {, }]
+
+# port paths
+# The budgets are those of the mode's SDC as read above. Their reference pin lies at the mean
+# arrival over every register of the clock, the tiles' included, while the top's sign-off
+# sees only the top's own registers. Both means are listed.
+set sources {}
+foreach clock [all_clocks] {
+  set source [lindex [get_property $clock sources] 0]
+  dict set sources [get_name $clock] [list [get_property $source arrival_min_rise] [get_property $source arrival_max_rise]]
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {[llength $clocks] != 1 || ![finite $early] || ![finite $late]} continue
+  set clock [get_name [lindex $clocks 0]]
+  lassign [dict get $sources $clock] source_early source_late
+  set owner [expr {[lindex [split [instance_of $pin] /] 0] in $tiles ? "tile" : "top"}]
+  dict lappend arrivals $clock [list $owner [expr {($early - $source_early + $late - $source_late) / 2}]]
+}
+puts [format "%-10s %9s %9s %9s %9s" clock registers mean top "top mean"]
+dict for {clock registers} $arrivals {
+  set all [lmap register $registers {lindex $register 1}]
+  set own [lmap register $registers {
+    if {[lindex $register 0] ne "top"} continue
+    lindex $register 1
+  }]
+  puts [format "%-10s %9d %9.1f %9d %9s" $clock [llength $all] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+    [llength $own] [expr {[llength $own] ? [ps [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]] : "-"}]]
+}
+
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set figures {}
+set met 1
+foreach {check side} {setup max hold min} {
+  set ports {}
+  set count 0
+  set violated 0
+  set worst {}
+  # read the paths of each search before the next search, which frees them
+  foreach {option objects} [list -from $inputs -to $outputs] {
+    foreach end [find_timing_paths -path_delay $side $option $objects -group_path_count 1000000 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {![finite $slack]} continue
+      set start [get_property $end startpoint]
+      set from_port [get_property $start is_port]
+      set port [get_full_name [expr {$from_port ? $start : [get_property $end endpoint]}]]
+      dict set ports $port 1
+      incr count
+      if {$slack < 0} {
+        incr violated
+      }
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $port $from_port]
+      }
+    }
+  }
+  # an input whose paths all end where another input's path is worse is searched on its own
+  set untimed {}
+  foreach port [concat $inputs $outputs] {
+    set name [get_full_name $port]
+    if {[dict exists $ports $name]} continue
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach end [find_timing_paths -path_delay $side $option $port] {
+      if {[finite [get_property $end slack]]} {
+        dict set ports $name 1
+      }
+    }
+    if {![dict exists $ports $name]} {
+      lappend untimed $name
+    }
+  }
+  puts "port_paths $check: [llength $untimed] ports without a path: [join $untimed {, }]"
+  if {$worst eq ""} {
+    lappend figures "no $check path at a port"
+    set met 0
+    continue
+  }
+  lassign $worst slack port from_port
+  if {$from_port} {
+    report_checks -path_delay $side -from [get_ports $port] -format full_clock_expanded -fields {slew cap}
+  } else {
+    report_checks -path_delay $side -to [get_ports $port] -format full_clock_expanded -fields {slew cap}
+  }
+  lappend figures "$check WNS [ps $slack] ps at $port ($violated of $count paths violated,\
+    [dict size $ports] of [expr {[llength $inputs] + [llength $outputs]}] ports)"
+  if {$violated} {
+    set met 0
+  }
+}
+judge port_paths $met [join $figures {; }]
 
 # registers on paths across the tiles' pins
 set clock_pins {}
@@ -249,11 +369,6 @@ foreach tile $tiles {
 }
 
 # insertion delay of the rising edge, midway between early and late
-set sources {}
-foreach clock [all_clocks] {
-  set source [lindex [get_property $clock sources] 0]
-  dict set sources [get_name $clock] [list [get_property $source arrival_min_rise] [get_property $source arrival_max_rise]]
-}
 set insertion {}
 set untimed {}
 dict for {inst pin} $boundary {
