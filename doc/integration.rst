@@ -12,67 +12,93 @@ specification.
 Deliverables
 ------------
 
-The views are built by make from a clean checkout. ``make handoff`` copies them into
-``build/handoff/`` and builds whatever is missing through the flow's rules. The top must be built on
-the routed tile's views, which are not the default of the top's flow (the abstract of the placed tile),
-so the hand-off is made with::
-
-   make handoff TILE_VIEWS=build/tif_tile/views TILE_GDS=build/tif_tile/11_eco.gds
+``make handoff`` writes the hand-off into ``build/handoff/`` from the final databases in ``build/``: each
+level's ``11_eco`` files, the routed tile's views in ``build/tif_tile/views/`` and the last sign-off runs in
+``build/signoff/``. The top must have been built on those views, as ``make signoff`` builds it. The target
+builds nothing through the flow and stops at a missing file. It then reads every hand-off SDC back
+(``check-handoff-sdc``, below). The run time of each part is written to ``build/handoff_work/summary.txt``
+and that of each tool session to ``build/handoff_work/run_times.txt``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 22 26
+   :widths: 16 44 40
 
    * - View
      - File in ``build/handoff/``
      - Source
-     - Make target
    * - GDS
      - ``tif_tile.gds``, ``tif_top.gds``
-     - ``def2stream.py`` from ``11_eco.def``
-     - ``tif_tile-eco``, ``tif_top-eco``
+     - ``11_eco.gds`` of each level
    * - netlist
      - ``tif_tile.v``, ``tif_top.v``
-     - ``flow/eco_slew.tcl``
-     - ``tif_tile-eco``, ``tif_top-eco``
+     - ``11_eco.v`` of each level
    * - parasitics
-     - ``tif_tile.spef``, ``tif_top.spef``
-     - ``flow/eco_slew.tcl``
-     - ``tif_tile-eco``, ``tif_top-eco``
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - ``11_eco.spef`` for SS, ``scripts/handoff_spef.tcl`` for TT and FF
    * - abstract
-     - ``tif_tile.lef``
-     - ``flow/abstract.tcl``
-     - ``tif_tile-views``
+     - ``tif_tile.lef``, ``tif_top.lef``
+     - the tile's views (``flow/abstract.tcl``), ``scripts/handoff_views.tcl`` for the top
    * - timing models
-     - ``tif_tile_SS.lib``, ``tif_tile_TT.lib``, ``tif_tile_FF.lib``
-     - ``flow/abstract.tcl``
-     - ``tif_tile-views``
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the tile's views, ``scripts/handoff_views.tcl`` for the top
    * - constraints
-     - ``tif_tile_func.sdc``, ``tif_tile_shift.sdc``, ``tif_top_func.sdc``, ``tif_top_shift.sdc``
-     - hand-written, ``constraints/``
-     - ``handoff``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``scripts/handoff_sdc.tcl`` from ``constraints/LEVEL_MODE.sdc``
    * - pin order
      - ``tif_tile_pins.txt``, ``tif_top_pins.txt``
      - ``scripts/pin_order.tcl``
-     - ``handoff``
    * - IR reports
-     - ``ir/LEVEL/VDD.log``, ``VSS.log`` and the ``*.voltage.csv`` maps for the power virus, and the same
-       in ``ir/LEVEL_shift/`` for the shift workload
-     - ``make signoff``
-     - ``handoff-ir``
+     - ``ir/RUN/VDD.log``, ``VSS.log``, ``VDD.voltage.csv``, ``VSS.voltage.csv``, ``VDD.png``, ``VSS.png``
+       for the runs ``tif_tile``, ``tif_tile_shift``, ``tif_top`` and ``tif_top_shift``, and
+       ``ir/summary.rst``
+     - the sign-off runs, ``scripts/handoff_ir.py`` for the maps and the summary
 
 The top's GDS contains the tile's GDS. The top's netlist instantiates ``tif_tile`` as a cell and the top's
 SPEF holds only the top's nets, so flat timing reads the netlists and SPEF files of both levels together.
-One SPEF serves the SS, TT and FF corners, because the kit has a single set of extraction rules.
+The sign-off extracts its parasitics at SS, TT and FF with the kit's single set of extraction rules, so
+the three SPEF files of a level carry the same parasitics. The flow's SPEF serves as the SS file, and TT
+and FF are extracted from the final database with the same rules. A kit with rules for each corner names
+them in ``HANDOFF_RC_RULES_TT`` and ``HANDOFF_RC_RULES_FF``.
 
-The tile's Liberty views are timing models of the routed tile with its SPEF, one corner per session. They
-carry no source latency, because the top adds its own. The LEF is written from the same database with its
-occupied layers bloated.
+The Liberty views of both levels are timing models of the routed level with its SPEF, written one corner
+per session, because with several corners loaded ``write_timing_model`` gives every view the slow
+corner's clock-to-output. They are written from ``constraints/LEVEL_flow.sdc`` without the driving cell
+on the clock ports, which the model would otherwise fold into every arc, and carry no source latency.
+Every data input carries a transition limit of 100 ps, because the model's setup and hold are scalars
+timed at the driving cell's slew. The top's model times the tiles through their own views. The LEF is
+written from the same database with its occupied layers bloated. The top's LEF has every M9 strap as a
+supply pin, where the bumps land, because the top's database has supply pins only where those straps
+meet the die edge.
+
+Each hand-off SDC holds the sign-off constraints of its level and mode as the timer holds them after
+reading ``constraints/LEVEL_MODE.sdc`` on the final database, so it sources no file. The port budgets
+count from a reference pin. The sign-off picks, at each corner, the register nearest its clock's mean
+arrival at that corner. The hand-off file is written with the SS, TT and FF views loaded together and
+names one register for all three, so its port slacks can differ from the sign-off's by the spread of that
+register's arrival about the mean, including the common clock path that the timer credits. The enable
+and test pins of the clock gates are set to don't-care, because OpenSTA passes no rising edge through a
+gate that ``test_mode`` holds open.
+
+``check-handoff-sdc`` reads each hand-off SDC in a fresh OpenSTA session with the hand-off netlist, SPEF
+and tile views and the kit's cell Liberty, at SS and FF. It compares the worst setup and hold slack from
+every input and to every output with those of the same timing run on the final database with the
+original constraints. It also compares the slack of every endpoint whose worst path starts or ends at a
+port with the sign-off's own timing facts (``build/signoff/LEVEL/timing/MODE/CORNER/sta.tsv``). The check
+fails on a difference over 1 ps, on a port constrained in one session only, on any message while the SDC
+is read, on a missing file, on a sign-off run of another database or other constraints, and on a session
+that crashes, ends early or runs beyond 900 s. ``check-handoff-sdc-fault`` adds 20 ps to the setup input
+delay of ``req_valid`` in the tile's functional SDC, and must fail on that port.
 
 The pin order lists one pin per line with its order, edge, layer and the x and y of its centre in um. The
 west and east edges run from south to north and the north and south edges from west to east.
+
 ``make handoff-ir`` copies the IR reports of the last sign-off runs of each level from
-``build/signoff/LEVEL/ir/`` and ``build/signoff/LEVEL_shift/ir/`` and fails for a run that is missing.
+``build/signoff/LEVEL/ir/`` and ``build/signoff/LEVEL_shift/ir/``, and stops for a run that is missing or
+that read another database than the hand-off's. ``ir/summary.rst`` gives each run's power and, for each
+rail, the worst drop, where it lies and the share of the level's limit that it takes. The shares are
+percentages of 0.63 V, the slow corner's supply. The sign-off's IR analysis runs at 0.7 V, and its own
+percentages are of that supply. Each map shows the largest drop in each bin of the level, coloured from
+0 to the level's share and red beyond it, with the worst node marked.
 
 Top floorplan
 -------------
@@ -567,8 +593,9 @@ The sign-off files carry these exceptions, each with its reason written beside i
 
 All SDC files source ``/opt/signoff/sdc.tcl`` for the procedure ``at_mean_arrival``, which gives the
 ``-clock`` argument of the port delays and, once the clock tree is built, the reference pin at the mean
-arrival. A tool that reads the files elsewhere needs an equivalent procedure. The top's files count the
-tile's chains from the pins of ``u_tile_0``, so they are read with the tile instances in the netlist.
+arrival. A tool that reads the files elsewhere needs an equivalent procedure, or the hand-off SDC files,
+which source nothing. The top's files count the tile's chains from the pins of ``u_tile_0``, so they are
+read with the tile instances in the netlist.
 
 Scan chains
 -----------
