@@ -42,7 +42,8 @@ and that of each tool session to ``build/handoff_work/run_times.txt``.
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - the tile's views, ``scripts/handoff_views.tcl`` for the top
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` and the corners SS, TT and FF
+       (``tif_top_func_SS.sdc`` and so on)
      - ``scripts/handoff_sdc.tcl`` from ``constraints/LEVEL_MODE.sdc``
    * - pin order
      - ``tif_tile_pins.txt``, ``tif_top_pins.txt``
@@ -72,22 +73,22 @@ meet the die edge.
 
 Each hand-off SDC holds the sign-off constraints of its level and mode as the timer holds them after
 reading ``constraints/LEVEL_MODE.sdc`` on the final database, so it sources no file. The port budgets
-count from a reference pin. The sign-off picks, at each corner, the register nearest its clock's mean
-arrival at that corner. The hand-off file is written with the SS, TT and FF views loaded together and
-names one register for all three, so its port slacks can differ from the sign-off's by the spread of that
-register's arrival about the mean, including the common clock path that the timer credits. The enable
-and test pins of the clock gates are set to don't-care, because OpenSTA passes no rising edge through a
-gate that ``test_mode`` holds open.
+count from a reference pin, which the sign-off picks at each corner as the register nearest its clock's
+mean arrival at that corner. A file is therefore written for each corner, in a session with that corner
+alone loaded, and names the same register as the sign-off at that corner. A file must be used at its own
+corner only, because the registers differ between corners and the port slacks would move by the spread of
+their arrivals. The enable and test pins of the clock gates are set to don't-care, because OpenSTA passes
+no rising edge through a gate that ``test_mode`` holds open.
 
-``check-handoff-sdc`` reads each hand-off SDC in a fresh OpenSTA session with the hand-off netlist, SPEF
-and tile views and the kit's cell Liberty, at SS and FF. It compares the worst setup and hold slack from
-every input and to every output with those of the same timing run on the final database with the
-original constraints. It also compares the slack of every endpoint whose worst path starts or ends at a
-port with the sign-off's own timing facts (``build/signoff/LEVEL/timing/MODE/CORNER/sta.tsv``). The check
-fails on a difference over 1 ps, on a port constrained in one session only, on any message while the SDC
-is read, on a missing file, on a sign-off run of another database or other constraints, and on a session
-that crashes, ends early or runs beyond 900 s. ``check-handoff-sdc-fault`` adds 20 ps to the setup input
-delay of ``req_valid`` in the tile's functional SDC, and must fail on that port.
+``check-handoff-sdc`` reads each hand-off SDC at its own corner (SS, TT and FF) in a fresh OpenSTA session
+with the hand-off netlist, SPEF and tile views and the kit's cell Liberty. It compares the worst setup and
+hold slack from every input and to every output with those of the same timing run on the final database
+with the original constraints. It also compares the slack of every endpoint whose worst path starts or
+ends at a port with the sign-off's own timing facts (``build/signoff/LEVEL/timing/MODE/CORNER/sta.tsv``).
+The check fails on a difference over 1 ps, on a port constrained in one session only, on any message while
+the SDC is read, on a missing file, on a sign-off run of another database or other constraints, and on a
+session that crashes, ends early or runs beyond 900 s. ``check-handoff-sdc-fault`` adds 20 ps to the setup
+input delay of ``req_valid`` in the tile's functional SDC at SS, and must fail on that port.
 
 The pin order lists one pin per line with its order, edge, layer and the x and y of its centre in um. The
 west and east edges run from south to north and the north and south edges from west to east.

@@ -10,7 +10,7 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_LEVELS := tif_tile tif_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_CHECK_CORNERS := SS TT FF
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_TILE_VIEWS ?= $(BUILD)/tif_tile/views
 HANDOFF_JOBS ?= 4
@@ -18,7 +18,7 @@ HANDOFF_TIMEOUT ?= 900
 HANDOFF_TOLERANCE_PS ?= 1.0
 handoff_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: handoff handoff-files handoff-outputs handoff-ir check-handoff-sdc check-handoff-sdc-fault \
+.PHONY: handoff handoff-files handoff-outputs handoff-stale-sdc handoff-ir check-handoff-sdc check-handoff-sdc-fault \
   handoff-fault-sdc handoff-fault-reference handoff-fault-readback
 
 # The hand-off takes the final databases in BUILD as they stand and fails for one that is
@@ -103,24 +103,31 @@ $(HANDOFF)/tif_top_TT.lib $(HANDOFF)/tif_top_FF.lib: $(HANDOFF)/tif_top_%.lib: $
 	$(call handoff_run,tif_top_views_$*,$(call handoff_view_environment,$*),\
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/handoff_views.tcl)
 
-# constraints of each level and mode, written out by the timer after it has read the sign-off
-# constraints on the final database at every corner, so that they source nothing
-handoff_macro_libs = $(if $(filter tif_top,$(1)),$(handoff_tile_libs))
+# constraints of each level, mode and corner, written out by the timer after it has read the
+# sign-off constraints on the final database at that corner alone, so that they source nothing
+# and name the reference pins that the sign-off picks at that corner
+handoff_macro_lib = $(if $(filter tif_top,$(1)),$(HANDOFF_TILE_VIEWS)/tif_tile_$(2).lib)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(2),$(HANDOFF)/$(1)_$(mode)_$(corner).sdc))
 
 define handoff_sdc_rule
-$(HANDOFF_WORK)/$(1)_sdc.hash: $(call handoff_spefs,$(1)) FORCE
-	$$(call handoff_need,$(BUILD)/$(1)/11_eco.odb $(call handoff_macro_libs,$(1)) \
+$(HANDOFF_WORK)/$(1)_$(2)_sdc.hash: $(HANDOFF)/$(1)_$(2).spef FORCE
+	$$(call handoff_need,$(BUILD)/$(1)/11_eco.odb $(call handoff_macro_lib,$(1),$(2)) \
 	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(1)_$(mode).sdc))
-	$$(call flow_stamp,$$@,$(BUILD)/$(1)/11_eco.odb $(call handoff_spefs,$(1)) $(call handoff_macro_libs,$(1)) \
+	$$(call flow_stamp,$$@,$(BUILD)/$(1)/11_eco.odb $(HANDOFF)/$(1)_$(2).spef $(call handoff_macro_lib,$(1),$(2)) \
 	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(1)_$(mode).sdc) /opt/signoff/sdc.tcl \
 	  scripts/handoff_sdc.tcl scripts/handoff_session.tcl flow/platform.tcl)
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)_sdc.hash
-	$$(call handoff_run,$(1)_$$*_sdc,LEVEL=$(1) MODE=$$* CORNERS="$(HANDOFF_CORNERS)" \
-	  SDC=$(HANDOFF_CONSTRAINTS)/$(1)_$$*.sdc ODB=$(BUILD)/$(1)/11_eco.odb SPEFS="$(call handoff_spefs,$(1))" \
-	  MACRO_LIBS="$(call handoff_macro_libs,$(1))" OUT=$$@,$(OPENROAD) -no_init -threads 1 -exit scripts/handoff_sdc.tcl)
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode)_$(2).sdc): $(HANDOFF)/$(1)_%_$(2).sdc: $(HANDOFF_WORK)/$(1)_$(2)_sdc.hash
+	$$(call handoff_run,$(1)_$$*_$(2)_sdc,LEVEL=$(1) MODE=$$* CORNER=$(2) \
+	  SDC=$(HANDOFF_CONSTRAINTS)/$(1)_$$*.sdc ODB=$(BUILD)/$(1)/11_eco.odb SPEF=$(HANDOFF)/$(1)_$(2).spef \
+	  MACRO_LIB=$(call handoff_macro_lib,$(1),$(2)) OUT=$$@,$(OPENROAD) -no_init -threads 1 -exit scripts/handoff_sdc.tcl)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rule,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(level),$(corner)))))
+
+# A file of one level and mode for all corners, from an earlier hand-off, would be taken for
+# a current one, so it is removed.
+handoff-stale-sdc:
+	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 
 # pin order from the final database
 $(HANDOFF_WORK)/%_pins.hash: FORCE
@@ -136,13 +143,13 @@ $(HANDOFF)/%_pins.txt: $(HANDOFF_WORK)/%_pins.hash
 
 handoff_files = $(sort $(addprefix $(HANDOFF)/,$(foreach pair,$(handoff_copies),$(firstword $(subst =, ,$(pair))))) \
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_spefs,$(level)) $(HANDOFF)/$(level)_pins.txt \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc)) \
+    $(call handoff_sdcs,$(level),$(HANDOFF_CORNERS))) \
   $(HANDOFF)/tif_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tif_top_$(corner).lib))
 
 handoff-files:
 	@$(handoff_make) -j $(HANDOFF_JOBS) handoff-outputs
 
-handoff-outputs: $(handoff_files)
+handoff-outputs: $(handoff_files) handoff-stale-sdc
 
 # IR reports of the last sign-off run of each level, functional and shift, with the worst
 # drop of each rail, its place and a map
@@ -224,7 +231,7 @@ handoff-reference.%:
 handoff-readback.%:
 	@mkdir -p $(HANDOFF_CHECK)
 	@rm -f $(HANDOFF_CHECK)/$*.handoff.tsv
-	$(call handoff_readback_session,$(subst ., ,$*),$(HANDOFF_CHECK)/$*.handoff,$(HANDOFF)/$(subst .,_,$(basename $*)).sdc)
+	$(call handoff_readback_session,$(subst ., ,$*),$(HANDOFF_CHECK)/$*.handoff,$(HANDOFF)/$(subst .,_,$*).sdc)
 
 handoff-compare.%: handoff-reference.% handoff-readback.%
 	@{ $(call handoff_compare,$(subst ., ,$*),$(HANDOFF_CHECK)/$*.reference,$(HANDOFF_CHECK)/$*.handoff); } \
@@ -235,7 +242,7 @@ check-handoff-sdc:
 	@rm -f $(HANDOFF_CHECK)/*.result $(HANDOFF_CHECK)/*.row $(HANDOFF_CHECK)/*.status
 	$(call handoff_need,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).v \
 	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
-	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc)) \
+	  $(call handoff_sdcs,$(level),$(HANDOFF_CHECK_CORNERS))) \
 	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF)/tif_tile_$(corner).lib))
 	@$(handoff_make) -j $(HANDOFF_JOBS) $(addprefix handoff-compare.,$(handoff_check_runs))
 	@{ printf '%s\t' level mode corner "setup sign-off" "setup reference" "setup hand-off" "hold sign-off" \
@@ -255,17 +262,17 @@ check-handoff-sdc:
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
 HANDOFF_FAULT_PORT := req_valid
 
-handoff-fault-sdc: $(HANDOFF)/tif_tile_func.sdc
+handoff-fault-sdc: $(HANDOFF)/tif_tile_func_SS.sdc
 	@mkdir -p $(HANDOFF_FAULT)
 	$(PYTHON) tests/cases/handoff_sdc/shift_input_delay.py --sdc $< --port $(HANDOFF_FAULT_PORT) --add 20 \
-	  --out $(HANDOFF_FAULT)/tif_tile_func.sdc
+	  --out $(HANDOFF_FAULT)/tif_tile_func_SS.sdc
 
 handoff-fault-reference:
 	@mkdir -p $(HANDOFF_FAULT)
 	$(call handoff_reference_session,tif_tile func SS,$(HANDOFF_FAULT)/reference)
 
 handoff-fault-readback: handoff-fault-sdc
-	$(call handoff_readback_session,tif_tile func SS,$(HANDOFF_FAULT)/moved,$(HANDOFF_FAULT)/tif_tile_func.sdc)
+	$(call handoff_readback_session,tif_tile func SS,$(HANDOFF_FAULT)/moved,$(HANDOFF_FAULT)/tif_tile_func_SS.sdc)
 
 check-handoff-sdc-fault:
 	@mkdir -p $(HANDOFF_FAULT)
