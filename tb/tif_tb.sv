@@ -18,7 +18,6 @@ module tif_tb;
   localparam real ALWAYS = 1.0e12;
   localparam int ERROR_LIMIT = 40;
   localparam int NEVER = 32'h7fff_ffff;
-  localparam real RING_PERIOD = 4.0;
   localparam real SCAN_PERIOD = 5.0;
 
   // status reads are judged against the full bits of a window of clk cycles before the node edge
@@ -95,11 +94,32 @@ module tif_tb;
   end
 
   // ring_clk starts off the clk grid, as it is asynchronous
+  real ring_period = 4.0;
+  int unsigned ring_ratio = 0;
+
   initial begin
     #0.3;
     forever begin
-      #(RING_PERIOD / 2.0);
-      ring_clk = ring_running ? ~ring_clk : 1'b0;
+      #(ring_period / 2.0);
+      if (ring_ratio == 0) ring_clk = ring_running ? ~ring_clk : 1'b0;
+    end
+  end
+
+  // With ring_clk at an even number of clk periods the phase between the clocks stays fixed, so a toggle
+  // that flips on every clk edge looks constant from the ring side.
+  int unsigned ratio_count = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (ring_ratio != 0) begin
+        ratio_count++;
+        if (ratio_count == ring_ratio / 2) begin
+          ratio_count = 0;
+          #0.3;
+          ring_clk = ring_running ? ~ring_clk : 1'b0;
+        end
+      end
     end
   end
 
@@ -219,7 +239,7 @@ module tif_tb;
   endfunction
 
   function automatic realtime write_window_end(int tile);
-    return write_edge[tile] + (tile + 4) * RING_PERIOD;
+    return write_edge[tile] + (tile + 4) * ring_period;
   endfunction
 
   // a write whose window has passed is loaded at the clk side of the model
@@ -313,7 +333,7 @@ module tif_tb;
     realtime clk_bound;
     realtime ring_bound;
     clk_bound = rst_rise_time + clk_period / 2.0 + READY_CYCLES * clk_period;
-    ring_bound = ring_rise_time + RING_PERIOD / 2.0 + READY_RING_PERIODS * RING_PERIOD;
+    ring_bound = ring_rise_time + ring_period / 2.0 + READY_RING_PERIODS * ring_period;
     return (clk_bound > ring_bound) ? clk_bound : ring_bound;
   endfunction
 
@@ -339,7 +359,7 @@ module tif_tb;
             fail($sformatf("ready inv %b fill %b during clk reset", inv_ready, fill_ready));
           end
         end else if (inv_ready === 1'b1 && fill_ready === 1'b1) begin
-          if (ring_held_at_release && (ring_in_reset || $realtime - clk_period / 2.0 < ring_rise_time + RING_PERIOD / 2.0)) begin
+          if (ring_held_at_release && (ring_in_reset || $realtime - clk_period / 2.0 < ring_rise_time + ring_period / 2.0)) begin
             fail("ready rose before the ring reset that held through the clk reset ended");
           end
           ready_phase = READY_STEADY;
@@ -514,7 +534,7 @@ module tif_tb;
         node = ring_hop;
         if (node < TILES) begin
           if (ring_command[7]) begin
-            if (timed_writes) open_write(node, $realtime + RING_PERIOD / 2.0);
+            if (timed_writes) open_write(node, $realtime + ring_period / 2.0);
             model.ring_write(node, ring_command[6:0], offered.data);
             ring_writes++;
           end else begin
@@ -524,7 +544,7 @@ module tif_tb;
             if (ring_command[6:0] == ADDR_STATUS_LO || ring_command[6:0] == ADDR_STATUS_HI) begin
               e.status_read = 1'b1;
               e.tile = node;
-              e.node_time = $realtime + RING_PERIOD / 2.0 + (node + 1) * RING_PERIOD;
+              e.node_time = $realtime + ring_period / 2.0 + (node + 1) * ring_period;
             end
             ring_reads++;
           end
@@ -603,7 +623,7 @@ module tif_tb;
     rst_low = 1'b0;
     rst_rise_cycle = cycle;
     rst_rise_time = $realtime;
-    ring_held_at_release = ring_in_reset && $realtime - ring_fall_time >= 8 * RING_PERIOD;
+    ring_held_at_release = ring_in_reset && $realtime - ring_fall_time >= 8 * ring_period;
   endfunction
 
   // bytes offered from six cycles before the pin falls never reach ring_out, and from edge g a request
@@ -626,7 +646,7 @@ module tif_tb;
     end
     model.ring_defaults();
     model.load_config();
-    alternative_from = $realtime + RING_PERIOD / 2.0;
+    alternative_from = $realtime + ring_period / 2.0;
     alternative_until = ALWAYS;
   endfunction
 
@@ -635,9 +655,9 @@ module tif_tb;
     ring_rst_n = 1'b1;
     ring_in_reset = 1'b0;
     ring_rise_time = $realtime;
-    ring_status_quiet = $realtime + RING_PERIOD / 2.0 + STATUS_WINDOW * clk_period;
+    ring_status_quiet = $realtime + ring_period / 2.0 + STATUS_WINDOW * clk_period;
     ring_void_until = ring_cycle + RELEASE_REACH - 1;
-    alternative_until = $realtime + RING_PERIOD / 2.0 + READY_RING_PERIODS * RING_PERIOD;
+    alternative_until = $realtime + ring_period / 2.0 + READY_RING_PERIODS * ring_period;
   endfunction
 
   // waiting
@@ -767,7 +787,7 @@ module tif_tb;
 
   // clk cycles that cover a ring reset of the given length, for the two resets asserted together
   function automatic int unsigned cycles_for_ring(int unsigned ring_cycles);
-    return int'($ceil(ring_cycles * RING_PERIOD / clk_period)) + 2;
+    return int'($ceil(ring_cycles * ring_period / clk_period)) + 2;
   endfunction
 
   task automatic bring_up();
@@ -1542,7 +1562,7 @@ module tif_tb;
       frames.gap(gap);
       ring_cycles += 3 + gap;
     end
-    for (int step = 0; step < int'(ring_cycles * RING_PERIOD / clk_period) + 40; step++) begin
+    for (int step = 0; step < int'(ring_cycles * ring_period / clk_period) + 40; step++) begin
       script.request(script.make_request(12'd4000, 2'(step % 4), 36'h8_7654_3210, 36'h8_7654_3210));
     end
     quiesce();
@@ -1574,7 +1594,7 @@ module tif_tb;
     frames.frame(8'(tile), 1'b1, ADDR_FORCE_LO, value);
     frames.gap(1);
     while (byte2_cycle == previous_byte2) @(ring_tick);
-    node_time = byte2_time + RING_PERIOD / 2.0 + (tile + 1) * RING_PERIOD;
+    node_time = byte2_time + ring_period / 2.0 + (tile + 1) * ring_period;
     do @(clk_tick); while ($realtime < node_time + offset * clk_period - clk_period / 2.0);
     clk_assert();
     wait_clk(8);
@@ -1627,6 +1647,25 @@ module tif_tb;
     quiesce();
     ring_wait();
     expect_config_only();
+  endtask
+
+  // the switch is made while ring_clk is low, after which ring_clk follows the rising edges of clk
+  task automatic fixed_ring_ratio(int unsigned ratio);
+    quiesce();
+    ring_wait();
+    @(ring_tick);
+    ratio_count = 0;
+    ring_ratio = ratio;
+    ring_period = ratio * clk_period;
+  endtask
+
+  task automatic clk_reset_at_phase(int unsigned phase);
+    @(ring_tick);
+    wait_clk(phase + 1);
+    clk_assert();
+    clk_release_at = cycle + 8;
+    while (rst_low) @(clk_tick);
+    first_request_after_reset();
   endtask
 
   task automatic set_forces();
@@ -1785,6 +1824,27 @@ module tif_tb;
     traffic = TRAFFIC_RANDOM;
     wait_clk(300);
     quiesce();
+
+    // A reload request that flips on every clk edge is seen by the ring side only while the clocks drift,
+    // so the last part runs ring_clk at exactly six clk periods. The even phases come first and then the
+    // odd ones, so that each parity of the release edge is met twice in a row.
+    note("ring_clk at six clk periods, both resets, then a clk reset at each clk edge of a ring period");
+    fixed_ring_ratio(6);
+    ring_reset_start(12);
+    clk_reset_start(cycles_for_ring(8));
+    first_request_after_reset();
+    while (ring_in_reset) @(ring_tick);
+    config_settled();
+    for (int round = 0; round < 2; round++) begin
+      for (int step = 0; step < 6; step++) clk_reset_at_phase(2 * step % 6 + step / 3);
+
+      // a write to every tile changes the parity of its configuration toggle
+      for (int tile = 0; tile < TILES; tile++) frames.frame(8'(tile), 1'b1, ADDR_FORCE_LO, 8'(8'h11 * (round + 1) + tile));
+      frames.gap(1);
+      config_settled();
+    end
+    flush_all();
+    expect_config_only();
   endtask
 
   task automatic test_virus();
