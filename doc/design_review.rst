@@ -4,12 +4,14 @@ Design review
 The plan was reviewed against the requirements before design work, by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could show with a failing case.
 Rows R1 to R9 are those faults. A second review of the revised plan found the cases S1 to S4 by reading
-alone, and nothing was run for it. The floorplan change at RTL freeze (tile 94 x 62.37 um, west strip
-51 um, channels 6 um) was reviewed the same way by reading the requirements and the specification alone,
-and rows T1 to T4 are its findings. That change did not reach this release, because the wider tile's
-detailed route did not finish in time, so T1 and T4 apply to its next attempt. Every fix below is part of the specification. A covering run marked
-planned has not run yet. Results are those of the runs named: the bench and sign-off checks of the release
-run (run record Release run, top at commit 7cd9a4f), the protocol models (``make model``) at commit 0cc4185.
+alone, and nothing was run for it. A first floorplan change at RTL freeze (tile 94 x 62.37 um) was
+reviewed by reading the requirements and the specification alone, and rows T1 to T4 are its findings.
+That outline was not taken, so T1 and T4 stand only as the record of it. The first full pass was then
+read against the requirements, and rows R10 to R16 are its faults. The floorplan that fixed them (tile
+90 x 65.61 um, every pin on its edge) was reviewed once more by reading the requirements and the
+specification alone, and rows T5 to T10 are its findings. Every fix below is part of the specification.
+Results are those of the runs named: the bench and sign-off checks of the release run (run record
+Release run), the protocol models (``make model``) at commit 0cc4185.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +155,105 @@ run (run record Release run, top at commit 7cd9a4f), the protocol models (``make
      - low
      - 24 and 74 um, 94 um and the outline's status go into the specification with the wider tile.
      - Specification, Floorplan (with the wider tile, not yet).
+   * - R10
+     - The top's ``scan_in`` and ``scan_out`` (99 bits each) sat on the die's north and south edges and
+       each tile's on its outer edge, so integration would have had to bring 192 scan nets to two more
+       sides. The top's buffers along those edges were also what stopped a taller tile (DPL-0036 on 44
+       scan port buffers, PDN-0179 in the edge strips).
+     - high
+     - Every top port is on the west edge in one order, scan included, and every tile pin on the spine
+       edge, each scan pair above its own chain's stripe. The chains start and end near their pins, and
+       nothing of the top lies along the die's north and south edges.
+     - The layout check of both levels (pin sides, spine order, west order, edge strips), which fails on
+       one moved scan pin (``check-floorplan-moved``). Global route of the placed top: at most 383 nets
+       across the spine against 397 before (run record Closure at RTL freeze).
+   * - R11
+     - The routed tile was at 60.9% against 58%, and the top's 55 um west strip held about 1,200 um2 of
+       cells in 8,250 um2.
+     - high
+     - Tile 90 x 65.61 um (5,905 um2), whose routed cells and taps take 57.0% of its core, and a 24 um
+       west strip, for a 416.16 x 150 um die (62,424 um2). The die-area goals are in the limits.
+     - ``signoff`` goals at both levels, the own utilization and channel checks (release run).
+   * - R12
+     - Flat timing reported port paths without judging them, and one read -10.3 ps in shift at FF
+       (``ring_out_frame``), with no pending row.
+     - medium
+     - Flat timing judges every port path against the mode's budgets (``port_paths``). The cause was
+       that the top's own sign-off counts shift budgets from the top's registers, which take scan_clk0
+       about 80 ps before the tiles of pair 0, so the top's flow now repairs the hold of its shift
+       outputs and own chains against 85 ps more.
+     - ``make check-flat-timing`` at every mode and corner, and its case on an output budget that no
+       path meets (``check-flat-timing-fault``).
+   * - R13
+     - Ten ``lane_target`` registers of the top sat 54.7 ps from the mean arrival of the registers across
+       the tile pins at SS (44.4 ps allowed), because a clock-leaf step after the tree moved them
+       behind new buffers.
+     - medium
+     - The clock-leaf step is gone. The tiles' clk pins get a tree of their own along the spine, an
+       H-tree of equal branches, and delay buffers at the root balance the top's registers against the
+       tiles' insertion delay from their views.
+     - The own port-register balance (``port_skew``) at SS, TT and FF in flat timing, and ``signoff``'s
+       port skew at each level.
+   * - R14
+     - The shipped SDC sourced the sign-off tool's helper for its port budgets, and the top had no LEF
+       or Liberty view.
+     - medium
+     - The hand-off SDC is written out by ``write_sdc`` for each level, mode and corner, and the top
+       gets its own LEF and Liberty at SS, TT and FF.
+     - ``make handoff`` and ``check-handoff-sdc``: every port slack read back alone equals the
+       sign-off's within 0.001 ps.
+   * - R15
+     - The plan gave the top as about 15,000 cells against 2,967 synthesized, and the intake queue as
+       one register, with no reason for either.
+     - low
+     - The specification gives the measured size, what the top contains, and the intake's depth with
+       its reason.
+     - Specification, Levels.
+   * - R16
+     - The release used a tile database of an older commit, ``make signoff`` never ran as one command,
+       and the release run had no lock to compare.
+     - low
+     - One ``make signoff`` from a clean checkout of the release commit, with the lock beside it.
+     - Run record Release run.
+   * - T5
+     - The spine has 741 horizontal tracks in 11.88 um, fewer where the spine's cells use M2, and at
+       least 465 nets must cross x = 69 um once the scan chains run along it.
+     - high
+     - The tile's M6 holds only its grid, so its view leaves M6 open between the supply straps and the
+       top's horizontal wires may pass over the tile rows. Global route of the top on the placed tile's
+       view had overflowed 911 times at the spine's west end with M6 closed.
+     - Top global route in every run: no overflow (run record Closure at RTL freeze).
+   * - T6
+     - The die ends 41 um east of the last bump column, so tiles 6 and 7 are fed from one side only on
+       M8, and their drop can exceed the other columns'.
+     - medium
+     - None in the floorplan: the die cannot grow past 426.7 um within the area goal. The top's static IR
+       is taken over every tile with the tiles as sources.
+     - ``signoff`` IR of the top in both workloads (release run).
+   * - T7
+     - The specification named no path from the top's own M5 and M6 straps to M8.
+     - medium
+     - The top's M7 straps run every 10.8 um over the whole core, the west strip and spine included; the
+       specification now says so.
+     - ``signoff`` grid check of the top.
+   * - T8
+     - The west strip was given as x below 24 um, while tile 0 starts at 23.976 um.
+     - low
+     - The strip ends at the first column, and its rows at the tiles' 1.08 um halo.
+     - Layout check, keep-outs.
+   * - T9
+     - The new outline gives 57.5% at the first tile's area, not 58%, and the area table still counted
+       four entries a core.
+     - low
+     - 57.5% is kept, because one row fewer leaves less margin than repair varies between runs, and the
+       table gives the measured area at three entries.
+     - Specification, Tile area; ``check-layout-tif_tile``.
+   * - T10
+     - 211 pins at 0.36 um with 1 um group gaps need more than the 78 um given, and scan pairs with gaps
+       of their own would not fit.
+     - low
+     - The scan pairs sit inside the other groups without gaps, and the room is given as about 83 um.
+     - Specification, Pins; the tile's pin order check.
 
 The reviewers also noted three risks without a failing case. The merge loop was estimated at about
 900 ps at SS against 864 ps available, and since it is a recurrence the spare latency cycle cannot help,

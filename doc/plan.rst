@@ -32,6 +32,40 @@ Levels
 The tile has no index strap. The top places each tile's hits at bits 12k to 12k + 11 of the core set,
 and the ring addresses a node by its hop count.
 
+The requirements estimate 25,000 cells a tile and 15,000 in the top. The tile comes near its estimate at
+three entries a core. The top holds only the registers of the pipeline outside the tiles, so it is far
+smaller than its estimate when synthesized, and most of its placed cells are the buffers of its 562 ports,
+the repeaters of the 400 um spine, the clock trees and the hold buffers of the scan chains. Nothing was
+added or removed to meet either estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed, final
+     - Run
+   * - ``tif_tile``
+     - 25,000
+     - 22,355
+     - 25,353
+     - release run
+   * - ``tif_top``, own cells
+     - 15,000
+     - 2,967
+     - TOP_PLACED
+     - release run
+
+The top's registers are the intake register (valid, 96 bits), the fill router's two lanes and its held
+lane, the forward spine (request, two fill lanes and each tile's lane select), the return spine (96 hits),
+the tag delay line (cycles 2 to 8), the collector and output registers, the reset synchronizers and the
+ring's input and output registers. The intake queue is one register deep. Nothing after it stalls, and
+``inv_ready`` is low only during reset and reload and in the one cycle after a pair of fills for one tile,
+when the left-over fill drains. A request is therefore never held longer than the cycle in which it is
+accepted, and a deeper queue would add latency without adding throughput.
+
 Clocking
 --------
 
