@@ -54,12 +54,16 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # test interface
 # test_mode and scan_en are left free here, unlike in the sign-off modes, so that
 # repair sees the shift paths through the clock gates as well as the functional ones.
-# Each scan port carries its shift budget and, added to it, its functional one, so that
-# the hold buffers for shift stay within the functional mode's 100 ps on scan_in. That
-# budget has a single-cycle setup check here, which is stricter than the functional
-# mode's two-cycle one. It counts from the mean arrival, as in the functional mode,
-# because from the clock pin its hold check asked for the whole clock latency (over
-# 550 ps at SS) of delay cells on every scan_in.
+# Each scan port carries its shift budget and, added to it, its functional one, as the
+# two sign-off modes time them. The functional one counts from the mean arrival and has
+# the functional mode's two-cycle setup check on scan_in (SI is ignored while scan_en is
+# 0, and the bench drives noise on scan_in outside shift). From the clock pin its hold
+# check asked for the whole clock latency (over 550 ps at SS) of delay cells on every
+# scan_in, and with one cycle its setup check could not hold the up to 430 ps of shift
+# hold buffers ahead of a tile 400 um along the spine.
+# The top's own chains end on registers that take scan_clk0 some 80 ps before the tiles
+# of pair 0 (shift SS), and the flat timing of the whole design counts scan_clk0's budgets
+# from the mean over both. Their scan_out hold is therefore repaired against 85 ps more.
 set tile_chains [llength [get_pins {u_tile_0/scan_in[*]}]]
 set chains [llength [get_ports {scan_in[*]}]]
 set ring_ends {}
@@ -75,9 +79,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set_input_delay {*}$clock -max 2500 $input
   set_input_delay {*}$clock -min 0 $input
   set_output_delay {*}$clock -max 2500 $output
-  set_output_delay {*}$clock -min 0 $output
+  set_output_delay {*}$clock -min [expr {$chain < 8 * $tile_chains ? 0 : -85}] $output
   set_input_delay {*}$core -max 100 -add_delay $input
   set_input_delay {*}$core -min 0 -add_delay $input
+  set_multicycle_path 2 -setup -from $input -to [get_clocks clk]
+  set_multicycle_path 1 -hold -from $input -to [get_clocks clk]
   if {$chain in $ring_ends} {
     set_output_delay {*}$ring -max 1800 -add_delay $output
     set_output_delay {*}$ring -min 0 -add_delay $output
@@ -88,14 +94,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # In shift, the functional ports are timed on the top's phase as well, as the shift mode
-# times them. Without these budgets no repair sees the ring outputs' hold in shift.
+# times them. Without these budgets no repair sees the ring outputs' hold in shift. The
+# outputs' hold counts 85 ps more, for the same reason as the top's own scan_out
+# (ring_out_frame read -10.3 ps at shift FF in flat timing, +42.2 ps in the top alone).
 set scan [at_mean_arrival scan_clk0]
 set functional_inputs [get_ports {inv_valid inv_data[*] fill_valid[*] fill_data[*] ring_in_data[*] ring_in_frame}]
 set functional_outputs [get_ports {inv_ready fill_ready target_valid target_cores[*] target_tag[*] ring_out_data[*] ring_out_frame}]
 set_input_delay {*}$scan -max 2500 -add_delay $functional_inputs
 set_input_delay {*}$scan -min 0 -add_delay $functional_inputs
 set_output_delay {*}$scan -max 2500 -add_delay $functional_outputs
-set_output_delay {*}$scan -min 0 -add_delay $functional_outputs
+set_output_delay {*}$scan -min -85 -add_delay $functional_outputs
 
 # test_mode and scan_en are static in each mode, so they get no clock and no hold check.
 # Timed from scan_clk0 they would meet the later phases of tile pairs 1 to 3 and take over

@@ -103,6 +103,7 @@ set tile_clock_delay_buffer BUFx4_ASAP7_75t_L
 set tile_clock_trunk_step 70.0
 set tile_clock_root_offset 3.0
 set tile_clock_tolerance 12.0
+set tile_clock_functional {test_mode scan_en}
 set setup_margin 0
 set cts_setup_margin 50
 set grt_setup_margin 50
@@ -111,11 +112,12 @@ set hold_margin 30
 set min_routing_layer M2
 set max_routing_layer M7
 
-# Repair after global route puts repeaters along wires that pass over the tiles, up to
-# 33 um from the nearest row in the spine, and no rows are left in the column channels
-# or the edge strips. Legalization may move a cell that far (100 um along x, 40 um
-# along y), where the default (27 um) left 14 repeaters without a place.
-set placement_displacement {100 40}
+# Repair after global route puts repeaters along wires that pass over the tiles or
+# through the edge strips, up to 67 um from the nearest row in the spine, and no rows
+# are left in the column channels or the edge strips. Legalization may move a cell
+# that far (100 um along x, 75 um along y), where the default (27 um) left 14
+# repeaters without a place, and 40 um along y two.
+set placement_displacement {100 75}
 
 # delay cells ahead of the tiles' scan_in pins, with their delay at SS and FF
 # Buffers are used rather than hold cells, which are far slower on a falling edge at SS

@@ -54,12 +54,20 @@ proc cts_before_tree {} {
   tile_clock_detach
 }
 
+# The balance is struck in functional mode. With test_mode free, as the flow's SDC leaves
+# it, the registers' latest arrival is that of scan_clk0 through the clock mux until the
+# clk side passes it, and the first delay buffers seemed to add nothing.
 proc cts_after_tree {} {
   set root [tile_clock_build]
   set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports $::tile_clock_functional]
   set report [open $::out/reports/6_tile_clock.txt w]
-  tile_clock_balance $root $report
+  set failed [catch {tile_clock_balance $root $report} message]
   close $report
+  unset_case_analysis [get_ports $::tile_clock_functional]
+  if {$failed} {
+    error $message
+  }
 }
 
 # after the register tree: the spine tree from the port to the tile pins
@@ -184,37 +192,36 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# delay buffers at the root on the early side until the two sides are within half a buffer
+# Delay buffers go at the head of the early side, one at a time, until the two sides
+# are within half a buffer of each other or the difference changes sign.
 proc tile_clock_balance {root report} {
   set insertion [view_insertion [lindex $::macro_libs 0] $::tile_clock_pin]
   set tile_pins [get_pins $::tile_pattern/$::tile_clock_pin]
   set top_pins [top_boundary_clocks]
   set port_net [[[ord::get_db_block] findBTerm $::tile_clock_port] getNet]
+  set heads(top) {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+      lappend heads(top) [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set heads(tiles) [get_pins [$root getName]/A]
   set added 0
-  for {set pass 0} {$pass < 20} {incr pass} {
+  set previous ""
+  for {set pass 0} {$pass < 40} {incr pass} {
     estimate_parasitics -placement
     set tile_side [expr {[mean_arrival $tile_pins] + $insertion}]
     set top_side [mean_arrival $top_pins]
     set difference [expr {$top_side - $tile_side}]
     puts $report [format "pass %2d  top registers %7.1f ps  tiles %7.1f ps (pins %.1f + view %.1f)  top - tiles %6.1f ps" \
       $pass $top_side $tile_side [expr {$tile_side - $insertion}] $insertion $difference]
-    if {abs($difference) <= $::tile_clock_tolerance} {
+    if {abs($difference) <= $::tile_clock_tolerance
+        || ($previous ne "" && $previous * $difference < 0)} {
       break
     }
-    if {$difference < 0} {
-      set loads {}
-      foreach iterm [$port_net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
-          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-      }
-      set side top
-    } else {
-      set loads [get_pins [$root getName]/A]
-      set side tiles
-    }
+    set side [expr {$difference < 0 ? "top" : "tiles"}]
     set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-    set inserted [insert_buffer -load_pins $loads -buffer_cell $::tile_clock_delay_buffer \
+    set inserted [insert_buffer -load_pins $heads($side) -buffer_cell $::tile_clock_delay_buffer \
       -buffer_name tile_clock_delay_$added -net_name tile_clock_delay_net_$added \
       -location [list [expr {[ord::dbu_to_microns [$port_box xCenter]] + $::tile_clock_root_offset}] \
         [ord::dbu_to_microns [$port_box yCenter]]]]
@@ -223,10 +230,12 @@ proc tile_clock_balance {root report} {
         [$iterm getNet] setSigType CLOCK
       }
     }
-    puts $report "  delay buffer [get_full_name $inserted] on the $side side"
+    set heads($side) [get_pins [get_full_name $inserted]/A]
+    puts $report "  delay buffer [get_full_name $inserted] at the head of the $side side"
+    set previous $difference
     incr added
   }
-  if {abs($difference) > $::tile_clock_tolerance} {
+  if {abs($difference) > 2 * $::tile_clock_tolerance} {
     error "tile_clock: the sides are still [format %.1f $difference] ps apart after $added delay buffers"
   }
 }
