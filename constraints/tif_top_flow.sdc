@@ -88,7 +88,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set_output_delay {*}$ring -max 1800 -add_delay $output
     set_output_delay {*}$ring -min 0 -add_delay $output
   } else {
-    set_output_delay {*}$core -max 0 -add_delay $output
+    set_output_delay {*}$core -max 100 -add_delay $output
     set_output_delay {*}$core -min 0 -add_delay $output
   }
 }

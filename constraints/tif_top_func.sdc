@@ -59,8 +59,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # scan ports
 # Each chain starts on clk flops. The last chain of every tile and of the top ends
 # on ring flops, so its scan_out is timed on ring_clk.
-# scan_out carries no function in this mode and nothing captures it, so it is given
-# the whole cycle (no external delay). Its 2.5 ns budget applies in shift mode. The
+# scan_out carries no function in this mode and nothing captures it, so it gets the
+# same short 100 ps budget as scan_in. Its 2.5 ns budget applies in shift mode. The
 # tiles' scan_out pins are on the spine, up to 400 um from the west edge.
 # scan_in reaches only SI pins, which the flops ignore in this mode, so it gets a short
 # 100 ps budget.
@@ -87,7 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set_output_delay {*}$ring -max 1800 $port
     set_output_delay {*}$ring -min 0 $port
   } else {
-    set_output_delay {*}$core -max 0 $port
+    set_output_delay {*}$core -max 100 $port
     set_output_delay {*}$core -min 0 $port
   }
 }

@@ -39,7 +39,7 @@ input_ns = [0.0, 0.1]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["inv_valid", "inv_data*", "fill_valid*", "fill_data*", "ring_in_*"]
