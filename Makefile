@@ -144,8 +144,11 @@ signoff-build: build-tile build-top
 build-tile:
 	$(MAKE) tif_tile-eco tif_tile-views
 
+# The top's bump feed points in signoff/ must be those of the grid just built.
 build-top:
-	$(MAKE) tif_top-eco $(SIGNOFF_TILE_VIEWS)
+	$(MAKE) tif_top-eco $(BUILD)/tif_top/power_sources.toml $(SIGNOFF_TILE_VIEWS)
+	diff <(tail -n +2 $(BUILD)/tif_top/power_sources.toml) <(tail -n +2 signoff/tif_top_bumps.toml) > /dev/null \
+	  || { echo "signoff/tif_top_bumps.toml differs from the grid's feed points; make signoff/tif_top_bumps.toml"; exit 1; }
 
 signoff-tile:
 	@mkdir -p $(BUILD)/signoff

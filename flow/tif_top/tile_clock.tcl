@@ -4,8 +4,10 @@
 # between the two pins of each column. The builder's own tree spread these pins over
 # 254 to 306 ps at SS, because its branch points fell on the tiles and were moved
 # into the spine. The registers' tree is built by clock_tree_synthesis while the tile
-# pins are held apart, and the two are then balanced at the root against the tiles'
-# insertion delay from their views.
+# pins are held apart, and is then fed from the west branch of the tiles' tree, beside
+# the west column, so that the top's registers and the tiles share most of their clock
+# path and the two sides differ only by the registers' tree against the tiles' own.
+# The rest is balanced against the tiles' insertion delay from their views.
 
 proc tile_clock_pins {} {
   set pins {}
@@ -58,11 +60,11 @@ proc cts_before_tree {} {
 # it, the registers' latest arrival is that of scan_clk0 through the clock mux until the
 # clk side passes it, and the first delay buffers seemed to add nothing.
 proc cts_after_tree {} {
-  set root [tile_clock_build]
+  set heads [tile_clock_build]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports $::tile_clock_functional]
   set report [open $::out/reports/6_tile_clock.txt w]
-  set failed [catch {tile_clock_balance $root $report} message]
+  set failed [catch {tile_clock_balance {*}$heads $report} message]
   close $report
   unset_case_analysis [get_ports $::tile_clock_functional]
   if {$failed} {
@@ -137,7 +139,28 @@ proc tile_clock_build {} {
     [$load findITerm Y] connect $net
   }
   [$load findITerm A] connect $port_net
-  return $load
+
+  # the registers' tree, fed from the west branch beside the west column
+  set branch_net [$block findNet tile_clock_branch_0]
+  set top_net [clock_net tile_clock_top]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $load} {
+      $iterm disconnect
+      $iterm connect $top_net
+    }
+  }
+  set tap [place_cell $::tile_clock_buffer tile_clock_top_tap [lindex $taps 0] $spine_y]
+  [$tap findITerm A] connect $branch_net
+  [$tap findITerm Y] connect $top_net
+
+  set top_heads {}
+  foreach iterm [$top_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend top_heads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set column_heads [lmap column $column_nets {get_pins [[lindex $column 1] getName]/A}]
+  return [list $top_heads $column_heads]
 }
 
 # The tile side's arrival is its pin's plus the view's latest insertion (max_clock_tree_path
@@ -192,50 +215,50 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Delay buffers go at the head of the early side, one at a time, until the two sides
-# are within half a buffer of each other or the difference changes sign.
-proc tile_clock_balance {root report} {
+# Delay buffers go at the head of the early side, one at a time, until the top's side
+# is within half a buffer of the tiles' side plus tile_clock_offset, or the difference
+# changes sign. The tiles' side takes one in front of each column buffer.
+proc tile_clock_balance {top_heads column_heads report} {
   set insertion [view_insertion [lindex $::macro_libs 0] $::tile_clock_pin]
   set tile_pins [get_pins $::tile_pattern/$::tile_clock_pin]
   set top_pins [top_boundary_clocks]
-  set port_net [[[ord::get_db_block] findBTerm $::tile_clock_port] getNet]
-  set heads(top) {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
-      lappend heads(top) [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  set heads(tiles) [get_pins [$root getName]/A]
+  set heads(top) [list $top_heads]
+  set heads(tiles) [lmap pin $column_heads {list $pin}]
   set added 0
   set previous ""
   for {set pass 0} {$pass < 40} {incr pass} {
     estimate_parasitics -placement
     set tile_side [expr {[mean_arrival $tile_pins] + $insertion}]
     set top_side [mean_arrival $top_pins]
-    set difference [expr {$top_side - $tile_side}]
+    set difference [expr {$top_side - $tile_side - $::tile_clock_offset}]
     puts $report [format "pass %2d  top registers %7.1f ps  tiles %7.1f ps (pins %.1f + view %.1f)  top - tiles %6.1f ps" \
-      $pass $top_side $tile_side [expr {$tile_side - $insertion}] $insertion $difference]
+      $pass $top_side $tile_side [expr {$tile_side - $insertion}] $insertion [expr {$top_side - $tile_side}]]
     if {abs($difference) <= $::tile_clock_tolerance
         || ($previous ne "" && $previous * $difference < 0)} {
       break
     }
     set side [expr {$difference < 0 ? "top" : "tiles"}]
-    set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-    set inserted [insert_buffer -load_pins $heads($side) -buffer_cell $::tile_clock_delay_buffer \
-      -buffer_name tile_clock_delay_$added -net_name tile_clock_delay_net_$added \
-      -location [list [expr {[ord::dbu_to_microns [$port_box xCenter]] + $::tile_clock_root_offset}] \
-        [ord::dbu_to_microns [$port_box yCenter]]]]
-    foreach iterm [[[ord::get_db_block] findInst [get_full_name $inserted]] getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setSigType CLOCK
+    set next {}
+    foreach loads $heads($side) {
+      set location [lmap value [[[ord::get_db_block] findITerm [get_full_name [lindex $loads 0]]] getAvgXY] {
+        expr {$value}
+      }]
+      set inserted [insert_buffer -load_pins $loads -buffer_cell $::tile_clock_delay_buffer \
+        -buffer_name tile_clock_delay_$added -net_name tile_clock_delay_net_$added \
+        -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]]
+      foreach iterm [[[ord::get_db_block] findInst [get_full_name $inserted]] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setSigType CLOCK
+        }
       }
+      lappend next [list [get_pins [get_full_name $inserted]/A]]
+      puts $report "  delay buffer [get_full_name $inserted] on the $side side"
+      incr added
     }
-    set heads($side) [get_pins [get_full_name $inserted]/A]
-    puts $report "  delay buffer [get_full_name $inserted] at the head of the $side side"
+    set heads($side) $next
     set previous $difference
-    incr added
   }
   if {abs($difference) > 2 * $::tile_clock_tolerance} {
-    error "tile_clock: the sides are still [format %.1f $difference] ps apart after $added delay buffers"
+    error "tile_clock: the sides are still [format %.1f $difference] ps from their offset after $added delay buffers"
   }
 }
