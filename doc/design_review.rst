@@ -166,7 +166,7 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        nothing of the top lies along the die's north and south edges.
      - The layout check of both levels (pin sides, spine order, west order, edge strips), which fails on
        one moved scan pin (``check-floorplan-moved``). Global route of the placed top: at most 383 nets
-       across the spine against 397 before (run record Closure at RTL freeze).
+       across the spine, against 375 in the first pass (run record Closure at RTL freeze).
    * - R11
      - The routed tile was at 60.9% against 58%, and the top's 55 um west strip held about 1,200 um2 of
        cells in 8,250 um2.

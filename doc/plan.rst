@@ -350,9 +350,11 @@ The table compares the wires at the spine's west end with its horizontal tracks.
      - 741
 
 The scan chains run at 200 MHz with a 2.5 ns budget, so they need no register in the spine. Global route
-of the placed top found at most 383 nets across any cut of the spine (at x = 69 um), against 397 before
-the scan chains moved onto it, because the fill and request buses now leave the west strip over a
-shorter distance (run record Pins on their edges).
+of the placed top found at most 383 nets across any cut of the spine (at x = 69 um), against 375 in the
+first pass and 397 with a 94 um tile, before the scan chains moved onto it (run record Closure at RTL
+freeze). The tiles' views leave M6 open between their supply straps, so the top's horizontal wires may
+also pass over the tile rows, which global route needed once the clock tree and the scan hold buffers
+were in.
 
 Tile area
 ~~~~~~~~~

@@ -167,3 +167,63 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 3,182.1
      - release.rst
+   * - 90 x 65.61 um, pins on the spine edge, placed
+     - tile
+     - 5_place
+     - +33.5
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 2,886 with taps
+     - closure.rst
+   * - 90 x 65.61 um, routed, ECO without hold repair, signoff
+     - tile
+     - 11_eco
+     - +16.9
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 3,150.3
+     - closure.rst
+   * - ECO with hold repair to 8 ps, signoff (SIGNOFF PASS)
+     - tile
+     - 11_eco
+     - +16.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,151.5
+     - closure.rst
+   * - 416 um die, ports west, placed tile's view, global route
+     - top
+     - 5_grt
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - closure.rst
+   * - same after the tree, tile M6 closed
+     - top
+     - 7_grt (failed)
+     -
+     -
+     -
+     - 911
+     -
+     -
+     - closure.rst
+   * - registers' tree at the port, 13 delay buffers, routed tile's views
+     - top
+     - 7_grt (stopped)
+     - -41.6
+     - -216.3
+     - 517 endpoints short
+     - 0
+     -
+     -
+     - closure.rst
