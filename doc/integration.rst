@@ -1,13 +1,558 @@
 Integration notes
 =================
 
-Inverurie-TIF is handed to the chip as two hardened levels. The tile ``tif_tile`` is a logic-only block
-of 90 x 62.1 um. The top ``tif_top`` is a block of 450 x 150 um that holds eight instances of the tile
-(``u_tile_0`` to ``u_tile_7``) with the intake, the fill router, the spine, the collector and the reset
-synchronizers. The chip places ``tif_top`` as one block, connects its west edge to the fabric and feeds
-it from the bump grid. What is seen at the ports is given in the
+Inverurie-TIF is handed to the chip as two hardened levels. The top ``tif_top`` is a block of
+416.16 x 150 um that holds eight instances of the tile (``u_tile_0`` to ``u_tile_7``) with the intake,
+the fill router, the spine, the collector and the reset synchronizers. The tile ``tif_tile`` is a
+logic-only block of 90 x 65.61 um and is delivered as a hardened block of its own. The chip places
+``tif_top`` as one block, connects every port at its west edge and feeds it from the bump grid through
+the top's M9 straps. The behaviour at the ports is given in the
 :ref:`Interface specification <interface-conventions>`, and the structure behind it in the Design
 specification.
+
+Floorplan
+---------
+
+Top outline
+~~~~~~~~~~~
+
+The die is 416.16 x 150 um (62,424 um2). The tiles sit in two rows of four with their pin edges facing
+the spine between the rows, and column n holds tiles 2n and 2n + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Column
+     - x (um)
+     - South row, R0 (y 3.45 to 69.06 um)
+     - North row, MX (y 80.94 to 146.55 um)
+   * - 0
+     - 23.976 to 113.976
+     - ``u_tile_0``
+     - ``u_tile_1``
+   * - 1
+     - 123.984 to 213.984
+     - ``u_tile_2``
+     - ``u_tile_3``
+   * - 2
+     - 223.992 to 313.992
+     - ``u_tile_4``
+     - ``u_tile_5``
+   * - 3
+     - 324.000 to 414.000
+     - ``u_tile_6``
+     - ``u_tile_7``
+
+MX flips the tile in y only, so both rows keep the tile's pin order from west to east along the spine.
+The column pitch is 100.008 um, the multiple of 0.108 um (the least common multiple of the site width and
+the M3 pitch) nearest to 100 um, so that the tiles' pins stay on the top's tracks in both orientations.
+Each tile has a 1.08 um placement halo.
+
+The core (x 2.16 to 413.964 um, y 3.51 to 146.34 um) spans the tile rows only. The west strip (x below
+23.976 um) holds the intake, the fill router, the collector, the reset synchronizers and the
+buffers of every top port. The spine (y 69.06 to 80.94 um, 44 rows) is centred on the bump row at
+y = 75 um and holds the spine registers at its west end, the repeaters, the lane selects, the tiles' clk
+tree and the hold buffers of the scan chains. The 10.008 um channels between the columns carry wires
+only. No row, rail or cell of the top lies in the channels, in the 3.45 um strips between the tiles and
+the north and south die edges, or in the 2.16 um strip east of the last column.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is 90 x 65.61 um (5,905 um2) with a core of 87.80 x 63.45 um, and its spine edge is the north
+edge in its own frame. Its signals are routed on M2 to M5. M6 holds only its grid, whose straps are its
+supply pins, and its LEF leaves M6 open between those straps, so that the top's horizontal wires may
+pass over the tile.
+
+Pins
+----
+
+Top west edge
+~~~~~~~~~~~~~
+
+Every top port is on the west edge (x = 0) on M4, one pin every 0.24 um (five M4 tracks), 0.2 um long,
+with 1.0 um from the last pin of a group to the first of the next. The 562 pins run from south to north
+in the groups below, which is the order that the fabric must match. Within a group the ports follow the
+order of the table, and the bits of each bus run from bit 0 in the south. The y ranges are those that
+the floorplan places, and the hand-off's ``tif_top_pins.txt`` gives the centre of every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 10 26
+
+   * - Group
+     - Ports, south to north
+     - Pins
+     - y (um)
+   * - 1
+     - ``scan_in[98:0]``
+     - 99
+     - 4.668 to 28.188
+   * - 2
+     - ``target_valid``, ``target_tag[9:0]``, ``target_cores[95:0]``
+     - 107
+     - 29.196 to 54.636
+   * - 3
+     - ``inv_valid``, ``inv_ready``, ``inv_data[95:0]``
+     - 98
+     - 55.644 to 78.924
+   * - 4
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``, ``scan_en``, ``scan_clk0`` to
+       ``scan_clk3``
+     - 10
+     - 79.932 to 82.092
+   * - 5
+     - ``fill_valid[1:0]``, ``fill_ready``, ``fill_data[127:0]``
+     - 131
+     - 83.100 to 114.300
+   * - 6
+     - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``
+     - 18
+     - 115.260 to 119.340
+   * - 7
+     - ``scan_out[98:0]``
+     - 99
+     - 120.348 to 143.868
+
+The request and fill groups flank the clocks and controls near the spine's centre line, where the intake
+and the router feed the spine registers. The scan ports take the two ends of the edge, and their nets run
+along the spine to the tiles' spine edges.
+
+Tile spine edge
+~~~~~~~~~~~~~~~
+
+Every tile pin is on the north (spine) edge on M3, 0.2 um long, at a pitch of 0.36 um (ten M3 tracks) or
+more. The groups below run from west to east in the tile's own frame, and the bits of each bus run from
+bit 0 in the west. Each chain is a vertical stripe of the tile, 7.5 um wide. The ``scan_in`` and
+``scan_out`` pair of chain c sits among the other pins where the order passes over its stripe, from
+x = 3.57 + 7.5 c um or up to about 4 um east of it where the pins before it push it along. The hand-off's
+``tif_tile_pins.txt`` gives the centre of every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 74 12
+
+   * - Group
+     - Ports, west to east
+     - Pins
+   * - 1
+     - ``hit_cores[11:0]``, ``ready``
+     - 13
+   * - 2
+     - ``req_valid``, ``req_data[85:0]``
+     - 87
+   * - 3
+     - ``clk``, ``rst``, ``scan_clk``, ``test_mode``, ``scan_en``
+     - 5
+   * - 4
+     - ``fill_valid``, ``fill_data[60:0]``
+     - 62
+   * - 5
+     - ``ring_clk``, ``ring_rst``, ``ring_in_frame``, ``ring_in_data[7:0]``, ``ring_out_frame``,
+       ``ring_out_data[7:0]``
+     - 20
+   * - among them
+     - ``scan_in[c]`` and ``scan_out[c]`` of chains 0 to 11
+     - 24
+
+Supply
+------
+
+Bumps
+~~~~~
+
+Supply enters from bumps on a 50 um grid at (25 + 50 i, 25 + 50 j) um in the top's frame, with VDD where
+i + j is even and VSS where it is odd. The die holds 8 x 3 bumps (x = 25 to 375 um, y = 25, 75 and
+125 um), 12 of each net, and the chip must place the top so that its bumps land on these points with
+these nets. The spine's centre line is on a bump row and the column pitch is twice the bump pitch, so
+every tile sees bumps about 1.0 um and 51.0 um from its west edge and 44.06 um from its spine edge, with
+the same nets at the same positions. The die ends 41.16 um east of the last bump column, so the east ends
+of tiles 6 and 7 have bumps on one side only.
+
+Grid
+~~~~
+
+The top's M8 and M9 straps are 1.6 um wide and run in VDD and VSS pairs every 10 um, with a pair centred
+on every bump row (M8) and every bump column (M9). A 16 um pad therefore covers two straps of each net
+wherever it lands, and the top's LEF gives every M9 strap as a supply pin. M7 straps over the whole core,
+the tiles included, join the top's M5 and M6 straps and the tiles' M6 pins to M8. For IR analysis each
+bump is modelled as four feed points on each M9 strap of its net under its pad, 96 for each net
+(``signoff/tif_top_bumps.toml``, generated by ``flow/tif_top/bumps.tcl`` from the top's grid and compared
+with it by ``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 14 50
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - tile
+     - M1, M2
+     - 0.018
+     - 0.54
+     - followpins
+   * - tile
+     - M5
+     - 0.12
+     - 5.4
+     - VDD and VSS pairs
+   * - tile
+     - M6
+     - 0.288
+     - 5.4
+     - VDD and VSS pairs, the tile's supply pins
+   * - top
+     - M1, M2
+     - 0.018
+     - 0.54
+     - followpins in the west strip and the spine
+   * - top
+     - M5
+     - 0.12
+     - 5.4
+     - VDD and VSS pairs in the west strip and the spine
+   * - top
+     - M6
+     - 0.288
+     - 5.4
+     - VDD and VSS pairs in the west strip and the spine
+   * - top
+     - M7
+     - 0.544
+     - 10.8
+     - VDD and VSS pairs over the whole core and the tiles
+   * - top
+     - M8, M9
+     - 1.6
+     - 10
+     - VDD and VSS pairs centred on the bump rows and columns, power only
+
+The top routes its signals on M2 to M7, and M8 and M9 carry power only.
+
+IR drop
+~~~~~~~
+
+The static limit of 3% per rail is shared between the levels, because their drops add. The tile takes
+1.0% and the top 2.0%. Functional drop is judged at 1.25 times the power virus (back-to-back
+invalidations against full tables, with two fills every cycle), and static drop is linear in current, so
+the limits held at the virus itself are 0.8% for the tile and 1.6% for the top. The shift workload, with
+alternating data through every chain on all four phases, is held to the same figures. The tile's run has
+its supplies ideal at its M6 pins. The top's run is fed at the bump feed points, with each tile drawing
+the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 20 20 24
+
+   * - Run
+     - Limit
+     - VDD
+     - VSS
+     - Power
+   * - tile, power virus
+     - 0.8%
+     - @@tile_ir_virus_vdd@@
+     - @@tile_ir_virus_vss@@
+     - @@tile_power_virus@@
+   * - tile, shift
+     - 0.8%
+     - @@tile_ir_shift_vdd@@
+     - @@tile_ir_shift_vss@@
+     - @@tile_power_shift@@
+   * - top, power virus
+     - 1.6%
+     - @@top_ir_virus_vdd@@
+     - @@top_ir_virus_vss@@
+     - @@top_power_virus@@
+   * - top, shift
+     - 1.6%
+     - @@top_ir_shift_vdd@@
+     - @@top_ir_shift_vss@@
+     - @@top_power_shift@@
+
+The drops are those of the release run as ``signoff`` reports them, in percent of its 0.7 V supply and
+in mV. The top's power includes its eight tiles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 28 22
+
+   * - Clock
+     - Frequency
+     - Period
+     - Rising edge
+     - Mode
+   * - ``clk``
+     - 1.125 GHz
+     - 888.889 ps
+     - 0
+     - functional
+   * - ``ring_clk``
+     - 250 MHz
+     - 4 ns
+     - asynchronous to ``clk``
+     - functional
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 200 MHz
+     - 5 ns
+     - n x 1.25 ns for ``scan_clk<n>``, high for 2.5 ns
+     - shift
+
+Each partition has one clock mux per domain, so in shift mode both the clk and the ring domain of a
+partition take its scan clock. The clocks of the other mode are stopped and held low. Both modes are
+timed with 25 ps setup and 10 ps hold uncertainty and derates of 5% early and late on cell and net
+delays.
+
+The top's ``clk`` pin feeds a tree of its own along the spine. A trunk of ``BUFx12_ASAP7_75t_L`` buffers
+at most 70 um apart runs from the pin to the spine's middle, and an H-tree of equal branches (100 um,
+then 50 um) runs from there to a buffer between the two clk pins of each column. The tree builder makes
+the registers' tree, which is then fed from the west branch of the H-tree beside the first column, so
+that the top's registers share most of their clock path with the tiles. Delay buffers at the head of the
+earlier side then balance the top's registers on paths to and from the tiles against the tiles' pins
+plus the insertion delay of the tile's view, with the top's side 25 ps early (to within 12 ps). The early
+side favours the forward hops into the tiles, the spine's tightest paths, and stays well inside the
+44.4 ps that the balance across the tile pins allows. The balance is struck in functional mode and
+reported in ``build/tif_top/reports/6_tile_clock.txt``. The other clocks have the tree builder's own
+trees.
+
+The insertion delay of every clock pin at each corner is in the Liberty views (``min_clock_tree_path``
+and ``max_clock_tree_path``). The top's SS view gives ``clk`` an insertion delay of
+@@top_clk_insertion_ss@@.
+
+Resets
+------
+
+``rst_n`` (clk domain) and ``ring_rst_n`` (ring domain) are asynchronous and active low at the top's
+pins. The top synchronizes each in its own domain with two flops and one more register, which drives the
+tiles and the top's logic with equal latency. No flop has an asynchronous reset. The chip's reset
+controller must follow the rules below, which are specified in full in the
+:ref:`Interface specification, section Resets <interface-resets>`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Clock while low
+   * - ``rst_n``
+     - clk
+     - 8 ``clk`` cycles (7.11 ns)
+     - ``clk`` runs
+   * - ``ring_rst_n``
+     - ring
+     - 8 ``ring_clk`` cycles (32 ns)
+     - ``ring_clk`` runs
+
+- At power-up, when both resets are asserted together, ``rst_n`` stays low until ``ring_rst_n`` has been
+  low for at least 8 ``ring_clk`` cycles.
+- ``ring_clk`` must also run after a clk reset, because the tiles reload their configuration through the
+  ring side before ``inv_ready`` and ``fill_ready`` rise. Both readies rise within 40 ``clk`` edges of
+  the first edge that samples ``rst_n`` high, or within 10 ``ring_clk`` periods of the end of a ring
+  reset that ends later.
+- After shift mode both resets are applied, at their minimum lengths, before any transfer.
+
+A ring reset alone leaves both readies unaffected.
+
+Modes and scan
+--------------
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 22 20 20
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Running clocks
+     - Stopped low
+     - Hand-off SDC
+   * - functional
+     - 0
+     - 0
+     - ``clk``, ``ring_clk``
+     - ``scan_clk0`` to ``scan_clk3``
+     - ``LEVEL_func_CORNER.sdc``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``
+     - ``clk``, ``ring_clk``
+     - ``LEVEL_shift_CORNER.sdc``
+
+Other combinations are not used, so there is no capture mode. Both inputs are static within a mode and
+held by case analysis in its SDC. The top's SDC holds the stopped clocks at 0, because they reach the
+tiles' clock pins directly and the tiles' views cannot show the tiles' own clock muxes.
+
+The clock muxes are plain and-or cells with no glitch protection, so ``test_mode`` may change only while
+``clk``, ``ring_clk`` and all four scan clocks are low. ``scan_en`` changes with it. To enter shift mode:
+
+1. Stop ``clk`` and ``ring_clk`` low.
+2. Set ``test_mode`` and ``scan_en`` to 1.
+3. Run ``scan_clk0`` to ``scan_clk3``.
+
+To return to functional mode:
+
+1. Stop the scan clocks low.
+2. Set ``test_mode`` and ``scan_en`` to 0.
+3. Run ``clk`` and ``ring_clk``, and apply both resets at their minimum lengths before any transfer.
+
+Scan phases
+~~~~~~~~~~~
+
+Tile pair n (tiles 2n and 2n + 1, which form column n) shifts on ``scan_clk<n>``, and the top's own
+chains on ``scan_clk0``. The top drives each tile's ``scan_clk`` pin from the phase of its pair. Bits
+12k to 12k + 11 of ``scan_in`` and ``scan_out`` are chains 0 to 11 of tile k, and bits 96 to 98 are the
+top's own chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Phase
+     - Rises at
+     - Tiles
+     - Scan bits
+   * - ``scan_clk0``
+     - 0
+     - 0, 1
+     - 0 to 23, 96 to 98
+   * - ``scan_clk1``
+     - 1.25 ns
+     - 2, 3
+     - 24 to 47
+   * - ``scan_clk2``
+     - 2.5 ns
+     - 4, 5
+     - 48 to 71
+   * - ``scan_clk3``
+     - 3.75 ns
+     - 6, 7
+     - 72 to 95
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 20 24 22
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Lockup latch
+     - Bits at the top
+   * - each tile
+     - 12
+     - 274 to 275
+     - 1, on chain 11
+     - 12k to 12k + 11
+   * - top
+     - 3
+     - 284 to 285
+     - 1, on chain 98
+     - 96 to 98
+
+The counts are ``TILE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` of ``tif_pkg``, 99 chains in all. No chain
+exceeds 400 flops, and the lengths over the whole design (274 to 285) lie 3.9% apart against the limit of
+5%. Each chain stays within one partition and one phase. A lockup latch (``DLLx1_ASAP7_75t_L``) is placed
+where a chain passes from clk flops to ring_clk flops, which happens on the last chain of each partition,
+and no chain ends on the first stage of a synchronizer. The chains are stitched by location after global
+placement, so the order of their flops follows the placement. Each level's build writes that order to
+``build/LEVEL/scan_chains.txt``, and the hand-off does not carry it.
+
+Port timing
+-----------
+
+Budgets are the external share of the period and count from the mean clock arrival at the port
+registers. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 12 16 16
+
+   * - Top ports
+     - Input
+     - Output
+     - Clock
+     - Mode
+   * - ``inv_valid``, ``inv_data``, ``inv_ready``
+     - 400 ps
+     - 400 ps
+     - ``clk``
+     - functional
+   * - ``fill_valid``, ``fill_data``, ``fill_ready``
+     - 355 ps
+     - 355 ps
+     - ``clk``
+     - functional
+   * - ``target_*``
+     -
+     - 445 ps
+     - ``clk``
+     - functional
+   * - ``ring_in_*``, ``ring_out_*``
+     - 1.8 ns
+     - 1.8 ns
+     - ``ring_clk``
+     - functional
+   * - ``scan_in``
+     - 100 ps, setup one cycle later
+     -
+     - ``clk``
+     - functional
+   * - ``scan_out`` of chains that end on clk flops
+     -
+     - 100 ps
+     - ``clk``
+     - functional
+   * - ``scan_out[12k+11]``, ``scan_out[98]``
+     -
+     - 1.8 ns
+     - ``ring_clk``
+     - functional
+   * - ``scan_in``, ``scan_out``
+     - 2.5 ns
+     - 2.5 ns
+     - phase of the chain
+     - shift
+   * - ``inv_*``, ``fill_*``, ``target_*``, ``ring_in_*``, ``ring_out_*``
+     - 2.5 ns
+     - 2.5 ns
+     - ``scan_clk0``
+     - shift
+   * - ``rst_n``, ``ring_rst_n``
+     - 888.889 ps to the synchronizer, no hold check
+     -
+     -
+     - both
+
+In functional mode every scan flop loads D, so ``scan_in`` reaches no flop's state. Its setup check is
+moved out by one cycle, which leaves room for the hold buffers that shift mode needs ahead of the tiles of
+pairs 1 to 3, and its hold check stays on the launching edge. ``test_mode`` and ``scan_en`` carry no
+budget.
+
+The tile has half of the clk period (444.444 ps) at its clk ports (``req_*``, ``fill_*``, ``rst``,
+``hit_cores``, ``ready`` and, in functional mode, ``scan_in`` and the ``scan_out`` of chains 0 to 10),
+and the spine hop takes the other half at the top. Its ring ports and ``scan_out[11]`` have 2 ns on
+``ring_clk``, and every tile port has 2.5 ns on ``scan_clk`` in shift mode.
+
+In functional mode every path between ``clk`` and ``ring_clk`` is bounded to one clk period with no hold
+check. At the tile these are the configuration and status crossings, and at the top the step of chain 98
+through its lockup latch. The tile's view holds no path inside the tile, so the top's SDC cannot name the
+tiles' crossings from ``ring_clk`` to ``clk``. A flat run of both levels adds them
+(``constraints/tif_top_flat_func.sdc``).
 
 Deliverables
 ------------
@@ -101,590 +646,60 @@ percentages of 0.63 V, the slow corner's supply. The sign-off's IR analysis runs
 percentages are of that supply. Each map shows the largest drop in each bin of the level, coloured from
 0 to the level's share and red beyond it, with the worst node marked.
 
-Top floorplan
--------------
+Liberty views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is a whole number of bumps wide and an odd number of bumps high, so the spine's centre line lies
-on a bump row and all tiles see the same bumps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 40 20
-
-   * - Dimension
-     - Derivation
-     - Value
-   * - width needed
-     - west strip 55 + 3 column pitches of 100 + tile 90 + margin 2.16 um
-     - 447.16 um
-   * - die width
-     - rounded up to the 50 um bump pitch
-     - 450 um
-   * - height needed
-     - 2 x (tile 62.1 + margin 2.16) + spine 12 um
-     - 140.52 um
-   * - die height
-     - rounded up to an odd number of bump rows (3)
-     - 150 um
-
-Tile positions are snapped to a grid of 0.108 um, the least common multiple of the site width and the
-M3 pitch, so that the tile pins stay on the top's tracks in both orientations. The rows are snapped onto
-the row grid towards the spine.
+``signoff`` times the top through the tile's views and judges neither level's view against its layout, so
+each view is compared with flat timing of the released netlists, which reads both levels' netlists and
+SPEF together (``make check-flat-timing``). For the tile, the paths through the tile pins are compared as
+the top's sign-off times them through the tile's view and as flat timing times them through the tile's
+netlist. For the top, the setup and hold times at its inputs and the clock-to-output delays at its
+outputs in its view are compared with the same paths in flat timing. The table gives the largest
+difference in slack over those paths in the release run, positive where the view reads more slack than
+flat timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 30 30
 
-   * - Tiles
-     - Orientation
-     - x (um)
-     - y (um)
-   * - 0, 2, 4, 6 (south row)
-     - R0
-     - 54.972 + 100.008 n
-     - 7.02 to 69.12
-   * - 1, 3, 5, 7 (north row)
-     - MX
-     - 54.972 + 100.008 n
-     - 81.00 to 143.10
-
-Column n holds tiles 2n and 2n + 1. The channels between columns are 10.008 um wide and the spine between
-the rows is 11.88 um. Each tile has a 1.08 um placement halo. The west strip (x below 55 um) holds the
-intake, the fill router, the collector and the reset synchronizers.
-
-West-edge pin order
-~~~~~~~~~~~~~~~~~~~
-
-The top's functional ports are on the west edge in the order below, which is the pin order that the
-fabric must match. Pins are on M4 at a pitch of 0.288 um (six M4 tracks), 0.2 um long, with a gap of
-1.0 um between groups. The clocks and resets are centred on the spine's centre line (y = 75 um) and the
-other groups are stacked outwards from them. Within a group the ports follow the order of the table and
-the bits of a bus run from the lowest bit in the south.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 52 10 30
-
-   * - Group
-     - Ports, south to north
-     - Pins
-     - y (um)
-   * - 1
-     - ``target_valid``, ``target_tag[9:0]``, ``target_cores[95:0]``
-     - 107
-     - 13.404 to 43.932
-   * - 2
-     - ``inv_valid``, ``inv_ready``, ``inv_data[95:0]``
-     - 98
-     - 45.180 to 73.116
-   * - 3
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
-     - 4
-     - 74.412 to 75.276
-   * - 4
-     - ``fill_valid[1:0]``, ``fill_ready``, ``fill_data[127:0]``
-     - 131
-     - 76.572 to 114.012
-   * - 5
-     - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``
-     - 18
-     - 115.308 to 120.204
-   * - 6
-     - ``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``, ``scan_in[98:96]``, ``scan_out[98:96]``
-     - 12
-     - 121.500 to 124.668
-
-The y positions are those of the top's detailed-route database (``build/tif_top/8_drt.odb``). The request
-and fill ports flank the spine's west end, where the intake and the router feed the spine registers.
-
-The tiles' scan ports (``scan_in[95:0]`` and ``scan_out[95:0]``) are on M3 on the die's south edge for
-even tiles and its north edge for odd tiles, each at the x of the tile pin that it feeds. Bits
-``12k + c`` belong to chain c of tile k.
-
-Tile pin order
---------------
-
-The tile's functional ports are on its north edge, which faces the spine in both rows because MX flips the
-tile in y only. Pins are on M3 at a pitch of 0.432 um (twelve M3 tracks), with 1.0 um between groups, and
-the 187 pins are centred on the 90 um edge. The x positions below are those of the routed tile
-(``build/tif_tile/9_final.odb``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 54 10 28
-
-   * - Group
-     - Ports, west to east
-     - Pins
-     - x (um)
-   * - 1
-     - ``hit_cores[11:0]``, ``ready``
-     - 13
-     - 2.817 to 8.001
-   * - 2
-     - ``req_valid``, ``req_data[85:0]``
-     - 87
-     - 9.009 to 46.161
-   * - 3
-     - ``clk``, ``rst``, ``scan_clk``, ``test_mode``, ``scan_en``
-     - 5
-     - 47.169 to 48.897
-   * - 4
-     - ``fill_valid``, ``fill_data[60:0]``
-     - 62
-     - 49.905 to 76.257
-   * - 5
-     - ``ring_clk``, ``ring_rst``, ``ring_in_frame``, ``ring_in_data[7:0]``, ``ring_out_frame``,
-       ``ring_out_data[7:0]``
-     - 20
-     - 77.229 to 85.437
-
-The spine registers sit at the spine's west end, so the returning hits and ``ready`` come first, where
-their wires to the spine return register are shortest. The clocks and resets split the request and fill
-buses, which puts the tile's clock roots near the middle of the edge. The ring ports are last because the
-ring advances east from column to column.
-
-The scan ports are on the south (outer) edge on M3. Chain c is centred at x = 7.5 c + 3.75 um, with
-``scan_in[c]`` 0.5 um west of the centre and ``scan_out[c]`` 0.5 um east of it.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 16 22 14 26
-
-   * - Clock
-     - Period
-     - Rising edge
+   * - View
      - Mode
-     - Domain
-   * - ``clk``
-     - 888.889 ps
-     - 0
+     - Setup at SS
+     - Hold at FF
+   * - tile
      - functional
-     - requests, fills, tables
-   * - ``ring_clk``
-     - 4 ns
-     - 0, asynchronous to ``clk``
-     - functional
-     - configuration ring
-   * - ``scan_clk0`` to ``scan_clk3``
-     - 5 ns
-     - n x 1.25 ns for ``scan_clk<n>``
+     - @@tile_view_setup_flat@@
+     - @@tile_view_hold_flat@@
+   * - tile
      - shift
-     - scan chains
-
-Each partition has one clock mux per domain. In shift mode (``test_mode`` = 1) the clk domain and the
-ring domain of a partition both take its scan clock. The top shifts on ``scan_clk0``. Each tile's
-``scan_clk`` port is driven from the phase of its pair, which is also its column.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Phase
-     - Rises at
-     - Tiles
-     - Top chains
-   * - ``scan_clk0``
-     - 0
-     - 0, 1
-     - 96 to 98
-   * - ``scan_clk1``
-     - 1.25 ns
-     - 2, 3
-     -
-   * - ``scan_clk2``
-     - 2.5 ns
-     - 4, 5
-     -
-   * - ``scan_clk3``
-     - 3.75 ns
-     - 6, 7
-     -
-
-Both modes are timed with 25 ps setup and 10 ps hold uncertainty and derates of 5% early and late on cell
-and net delays. The only clock-domain crossings are the tile's configuration and status handshakes between
-``clk`` and ``ring_clk`` and the top's two reset synchronizers.
-
-Resets
-------
-
-``rst_n`` (clk domain) and ``ring_rst_n`` (ring domain) are asynchronous and active low at the top's
-pins. The top synchronizes each in its domain with two flops and one more register, which drives the
-tiles and the top's logic with equal latency. No flop has an asynchronous reset. The chip's reset
-controller must follow these rules, which are specified in full in the
-:ref:`Interface specification, section Resets <interface-resets>`.
-
-- ``rst_n`` is held low for at least 8 ``clk`` cycles, and ``ring_rst_n`` for at least 8 ``ring_clk``
-  cycles.
-- Each clock runs while its reset is low. ``ring_clk`` must also run after a clk reset, because the
-  tiles reload their configuration through the ring side before ``inv_ready`` and ``fill_ready`` rise.
-- At power-up, when both resets are asserted together, ``rst_n`` stays low until ``ring_rst_n`` has been
-  low for at least 8 ``ring_clk`` cycles (32 ns).
-- After shift mode both resets are applied, at their minimum lengths, before any transfer.
-
-After a clk reset ``inv_ready`` and ``fill_ready`` stay low until the tiles have reloaded their
-configuration, within the bound that the Interface specification gives. A ring reset alone leaves both
-readies unaffected.
-
-Supply
-------
-
-Bumps
-~~~~~
-
-Supply enters from bumps on a 50 um grid at (25 + 50 i, 25 + 50 j) um, with VDD where i + j is even and
-VSS where it is odd. The top is covered by 9 x 3 bumps, 14 of VDD and 13 of VSS. The spine's centre line
-(y = 75 um) is on a bump row and the column pitch is two bump pitches, so each tile sees a VSS bump 20 um
-and a VDD bump 70 um from its west edge, both 44 um from its spine edge.
-
-The top's M8 and M9 straps run in VDD and VSS pairs centred on every bump row and column, so a 16 um pad
-covers straps of its own net wherever it lands. For IR analysis each bump is modelled as four feed points
-on each M9 strap under its pad, 112 for VDD and 104 for VSS (``build/tif_top/power_sources.toml``,
-written by ``flow/tif_top/bumps.tcl`` from the top's power grid).
-
-Grid layers
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 16 16 44
-
-   * - Level
-     - Layer
-     - Width (um)
-     - Pitch (um)
-     - Use
-   * - tile
-     - M1, M2
-     - 0.018
-     - 0.54
-     - followpins
-   * - tile
-     - M5
-     - 0.12
-     - 5.4
-     - VDD and VSS pairs, spaced to leave tracks for the request bus
-   * - tile
-     - M6
-     - 0.288
-     - 5.4
-     - straps that are the tile's supply pins (11 per net)
+     - @@tile_view_shift_setup_flat@@
+     - @@tile_view_shift_hold_flat@@
    * - top
-     - M1, M2
-     - 0.018
-     - 0.54
-     - followpins in the west strip and the channels
+     - functional
+     - @@top_view_setup_flat@@
+     - @@top_view_hold_flat@@
    * - top
-     - M5
-     - 0.12
-     - 5.4
-     - straps in the west strip and the channels
-   * - top
-     - M6
-     - 0.288
-     - 10.8
-     - straps in the west strip and the channels
-   * - top
-     - M7
-     - 0.544
-     - 10.8
-     - straps over the whole die, landing on the tiles' M6 pins
-   * - top
-     - M8, M9
-     - 1.6
-     - 10
-     - VDD and VSS pairs under the bumps, power only
+     - shift
+     - @@top_view_shift_setup_flat@@
+     - @@top_view_shift_hold_flat@@
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 25 25 30
+A positive figure is slack that the view shows and the layout does not have, so timing of the chip
+through that view is optimistic by as much on those paths.
 
-   * - Level
-     - Signals
-     - Clocks
-     - Power only
-   * - tile
-     - M2 to M5
-     - M4 and M5
-     - M6
-   * - top
-     - M2 to M7
-     - M4 to M7
-     - M8 and M9
-
-IR drop budget
-~~~~~~~~~~~~~~
-
-The static limit of 3% per rail is shared between the levels, because their drops add. The tile takes
-1.0% and the top 2.0%. Functional drop is measured at 1.25 times the power virus (back-to-back
-invalidations against full tables, with two fills every cycle), and static drop is linear in current, so
-the limits held at the virus itself are 0.8% and 1.6%. Shift mode is held to the same figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 14 20 20 22
-
-   * - Level, workload
-     - Share
-     - Limit at the workload
-     - VDD measured
-     - VSS measured
-     - Run
-   * - tile, power virus
-     - 1.0%
-     - 0.8%
-     - 0.469% (3.28 mV)
-     - 0.538% (3.77 mV)
-     - release, ``test=virus``, supplies ideal at the M6 pins
-   * - tile, shift
-     - 1.0%
-     - 0.8%
-     - 0.150% (1.05 mV)
-     - 0.162% (1.14 mV)
-     - release, ``test=shift``, supplies ideal at the M6 pins
-   * - top, power virus
-     - 2.0%
-     - 1.6%
-     - 0.649% (4.54 mV)
-     - 0.909% (6.36 mV)
-     - release, ``test=virus``, each tile at its own run's 4.38 mW, fed at the bumps
-   * - top, shift
-     - 2.0%
-     - 1.6%
-     - 0.819% (5.73 mV)
-     - 0.759% (5.31 mV)
-     - release, ``test=shift``, each tile at its own shift run's 5.90 mW, fed at the bumps
-
-The figures are from the release run (run record Release run), in ``build/signoff/LEVEL/ir/`` and
-``build/signoff/LEVEL_shift/ir/``. The tile's drop and the top's drop add, at most 1.45% at the virus
-(1.81% at 1.25 times) and 0.98% in shift.
-
-Port timing
+Not checked
 -----------
 
-Budgets are the external share of the period and count from the mean clock arrival at the port
-registers. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF. The
-figures below are those of ``signoff/tif_top.limits.toml`` and the SDC files.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 38 14 14 16 18
-
-   * - Top ports
-     - Input
-     - Output
-     - Clock
-     - Mode
-   * - ``inv_valid``, ``inv_data``, ``inv_ready``
-     - 400 ps
-     - 400 ps
-     - ``clk``
-     - functional
-   * - ``fill_valid``, ``fill_data``, ``fill_ready``
-     - 355 ps
-     - 355 ps
-     - ``clk``
-     - functional
-   * - ``target_*``
-     -
-     - 445 ps
-     - ``clk``
-     - functional
-   * - ``ring_in_*``, ``ring_out_*``
-     - 1.8 ns
-     - 1.8 ns
-     - ``ring_clk``
-     - functional
-   * - ``scan_in``
-     - 100 ps
-     -
-     - ``clk``
-     - functional
-   * - ``scan_out`` of chains that end on clk flops
-     -
-     - 445 ps
-     - ``clk``
-     - functional
-   * - ``scan_out[12k+11]`` and ``scan_out[98]``
-     -
-     - 1.8 ns
-     - ``ring_clk``
-     - functional
-   * - ``scan_in``, ``scan_out``
-     - 2.5 ns
-     - 2.5 ns
-     - phase of the chain
-     - shift
-   * - other ports
-     - 2.5 ns
-     - 2.5 ns
-     - ``scan_clk0``
-     - shift
-   * - ``rst_n``, ``ring_rst_n``
-     - 888.889 ps, no hold check
-     -
-     -
-     - both
-
-The functional budget on ``scan_in`` is short because the scan inputs reach only SI pins in that mode, and
-it counts from the ``clk`` pin rather than from the registers. It leaves room for the hold delay cells
-that the top places ahead of the scan inputs of tile pairs 1 to 3. The last chain of each tile and the
-top's chain 98 end on ring flops, so their ``scan_out`` is timed on ``ring_clk``. ``test_mode`` and
-``scan_en`` are static and held by case analysis in both sign-off modes.
-
-The tile's budgets give it half of the clk period at its clk ports (444.444 ps on ``req_*``,
-``fill_*``, ``rst``, ``hit_cores``, ``ready`` and, in functional mode, ``scan_in`` and the ``scan_out``
-of chains 0 to 10), and the spine hop takes the other half at the top. The tile's ring ports have 2 ns,
-and all tile ports have 2.5 ns in shift mode.
-
-Constraints by mode
--------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 12 26 38
-
-   * - File
-     - Mode
-     - Clocks
-     - Case analysis
-   * - ``tif_top_func.sdc``
-     - functional
-     - ``clk``, ``ring_clk``
-     - ``test_mode`` = 0, ``scan_en`` = 0, ``scan_clk0`` to ``scan_clk3`` = 0
-   * - ``tif_top_shift.sdc``
-     - shift
-     - ``scan_clk0`` to ``scan_clk3``
-     - ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` = 0, ``ring_clk`` = 0
-   * - ``tif_tile_func.sdc``
-     - functional
-     - ``clk``, ``ring_clk``
-     - ``test_mode`` = 0, ``scan_en`` = 0
-   * - ``tif_tile_shift.sdc``
-     - shift
-     - ``scan_clk``
-     - ``test_mode`` = 1, ``scan_en`` = 1
-
-The top holds the stopped clocks at 0 because they reach the tiles' clock pins directly, and the tiles'
-views cannot show the clock muxes inside the tiles. The files ``tif_top_flow.sdc`` and ``tif_tile_flow.sdc``
-are for implementation only. They define all clocks at once in logically exclusive groups and leave
-``test_mode`` and ``scan_en`` free, so that repair sees the shift paths through the clock gates.
-
-The sign-off files carry these exceptions, each with its reason written beside it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 22 34
-
-   * - Exception
-     - Files
-     - Reason
-   * - ``set_max_delay 888.889`` from ``rst_n`` and ``ring_rst_n``, no hold check
-     - top, both modes
-     - asynchronous resets into their synchronizers
-   * - ``set_max_delay 888.889 -ignore_clock_latency`` between ``clk`` and ``ring_clk``, no hold check
-     - tile functional
-     - synchronized toggles with held data
-   * - the same from ``clk`` to ``ring_clk`` only
-     - top functional
-     - the step of chain 98 through its lockup latch to ring flops
-
-All SDC files source ``/opt/signoff/sdc.tcl`` for the procedure ``at_mean_arrival``, which gives the
-``-clock`` argument of the port delays and, once the clock tree is built, the reference pin at the mean
-arrival. A tool that reads the files elsewhere needs an equivalent procedure, or the hand-off SDC files,
-which source nothing. The top's files count the tile's chains from the pins of ``u_tile_0``, so they are
-read with the tile instances in the netlist.
-
-Scan chains
------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 18 18 20
-
-   * - Level
-     - Chains
-     - Flops
-     - Flops per chain
-     - Lockup latches
-     - Ports
-   * - tile
-     - 12
-     - 3,297
-     - 274 to 275
-     - 1, on chain 11
-     - ``scan_in[11:0]``, ``scan_out[11:0]``
-   * - top
-     - 3
-     - 853
-     - 283 to 286
-     - 1, on chain 98
-     - ``scan_in[98:96]``, ``scan_out[98:96]``
-
-The counts are ``TILE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` of ``tif_pkg``, 99 chains in all. The lengths
-lie between 274 and 286 flops over the whole design, 4.4% apart against the limit of 5%, and no chain
-exceeds 400. Each chain stays within one partition and one phase. A lockup latch (``DLLx1_ASAP7_75t_L``)
-is placed where a chain passes from the clk tree to the ring tree, which happens on the last chain of each
-level. The chains are stitched by location after global placement, so the flop order follows the
-placement. The figures are from the placement reports ``build/tif_tile/reports/scan_chains.txt`` and
-``build/tif_top/reports/scan_chains.txt``, and the order of each run is in
-``build/LEVEL/scan_chains.txt``.
-
-The scan clocks of tile pairs 1 to 3 reach the tiles up to 330 ps after the pins, so scan data from the
-edge would be early at those tiles. The top places chains of ``HB4xp67_ASAP7_75t_L`` delay cells ahead of
-the tiles' ``scan_in`` pins, sized from the hold slack at SS and FF (``flow/tif_top/scan_hold.tcl``,
-report ``build/tif_top/reports/6_scan_hold.txt``).
-
-Own checks
-----------
-
-``signoff`` judges each level on its own. The project's scripts cover what it does not measure, and
-``make signoff`` runs them on the final databases after the sign-off runs. Each one fails on a missing
-input, and each has a case on which it was seen to fail.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - Check (make target)
-     - What it judges
-     - Failing case
-   * - ``check-flat-timing``
-     - The routed top with its eight tiles in place, one OpenSTA session for each mode and corner (SS, TT,
-       FF). Each session reads both netlists, the top's SPEF and the tile's SPEF once for each instance
-       under its path, the corner's LVT and SLVT Liberty and the mode's SDC (``tif_top_flat_func.sdc``
-       adds the tiles' own ring_clk to clk crossings). ``flat_timing`` passes when no path between
-       registers has negative setup or hold slack, the tiles' internal paths included. Port paths are
-       listed and left to the top's sign-off run, whose budgets count from the top's own registers.
-       ``port_skew`` finds by tracing every register on a path through a tile pin and passes when each
-       one's clock insertion delay lies within 5% of the period of its clock's mean. Clock gates' enable
-       and test pins are left free, because OpenSTA passes no rising edge through a gate that
-       ``test_mode`` holds open.
-     - ``check-flat-timing-fault``: 445 ps of setup uncertainty on clk, and 150 ps on the net into
-       ``u_tile_3/clk``
-   * - ``check-layout-LEVEL`` (``scripts/check_floorplan.tcl``)
-     - Utilization of the routed level (cells and taps over the free core, at most 58%), SLVT share of the
-       logic cells (at most 25%), the tile's aspect ratio, pin sides and routing layers (tile signals to
-       M5, top signals to M7), tile orientation, column pitch, channel widths (at most 12 um), keep-outs,
-       the west pin order, every flop scanned, and chain lengths (at most 400 flops, within 5% over both
-       levels)
-     - ``check-floorplan-moved`` in CI: a moved pin, a pin on M7, a moved tile and a third of the cells
-       swapped to SLVT
-   * - ``check-four-state``
-     - Icarus simulation of a level's RTL or netlist from the unknown state of every flop at power-up, in
-       which no control output is unknown after reset
-     - ``check-four-state-fault`` in CI: a configuration shadow whose ready has no reset
-   * - ``check-scan-shift``
-     - Shifts a pattern through every chain of a level's netlist in shift mode and checks it at the
-       ``scan_out`` ports
-     - ``check-scan-shift-fault``: one flop's SI moved back by one place
-
-Status
-------
-
-The design is not signed off. The results of the last ``make signoff`` run at each level, against every
-target, are in the README's table of targets, the open items with their figures in ``signoff/pending``,
-and the run records in ``runs/``.
+- There is no capture mode, so no test patterns were generated and no capture or at-speed timing was
+  run. The chains are checked by shifting a pattern through every chain of both final netlists
+  (``check-scan-shift``).
+- The ports are timed against their budgets with a ``BUFx4_ASAP7_75t_L`` driver and 5 fF loads, not
+  against the chip's drivers, wires or clock jitter.
+- No timing run covers a mode change, because ``test_mode`` and ``scan_en`` are held by case analysis in
+  each mode.
+- Only static IR drop is analysed, with the bump feed points as ideal sources. Bump, package and chip
+  grid resistance, current density and dynamic drop are not, so the step in supply current that the four
+  scan phases are staggered to limit has not been measured.
+- The drops of the two levels are taken in separate runs and added, and no run analyses them together.
+- The bump positions are checked against the top's own grid, not against the chip's bump map.
+- ``signoff`` does not judge whether the budgets of the two levels match, which flat timing covers in
+  OpenSTA alone. No other timer has read the hand-off SDC files or the views.

@@ -424,7 +424,7 @@ interfaces like the others, and their nets run along the spine to the tiles' spi
        (10 tracks)
    * - top west edge (150 um, 143.1 um beside the core)
      - 562
-     - 140.6 um at a pitch of 0.24 um on M4 (5 tracks), y 4.68 to 145.32 um
+     - 139.2 um at a pitch of 0.24 um on M4 (5 tracks), y 4.68 to 143.87 um
 
 Bumps
 ~~~~~
