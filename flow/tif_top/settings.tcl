@@ -114,6 +114,9 @@ set cts_setup_margin 50
 set grt_setup_margin 50
 set slew_margin 45
 set hold_margin 30
+# The tiles' scan_in of pair 1 read -30.1 ps of hold at FF in shift after routing,
+# against the margin that the tree stage's scan hold buffers had on estimated wires.
+set eco_hold_margin 10
 set min_routing_layer M2
 set max_routing_layer M7
 

@@ -27,6 +27,8 @@ proc place_cell {master name x y} {
   return $inst
 }
 
+# Nets are named apart from the cells that drive them, since a Verilog module may not
+# declare a net and an instance of one name.
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -95,7 +97,7 @@ proc tile_clock_build {} {
   set column_nets {}
   foreach x $taps {
     set index [llength $column_nets]
-    set net [clock_net tile_clock_column_$index]
+    set net [clock_net tile_clock_column_net_$index]
     foreach iterm [dict get $columns $x] {
       $iterm disconnect
       $iterm connect $net
@@ -111,7 +113,7 @@ proc tile_clock_build {} {
   foreach {west east} $column_nets {
     set index [llength $branches]
     set x [expr {([lindex $west 0] + [lindex $east 0]) / 2.0}]
-    set net [clock_net tile_clock_branch_$index]
+    set net [clock_net tile_clock_branch_net_$index]
     [[lindex $west 1] findITerm A] connect $net
     [[lindex $east 1] findITerm A] connect $net
     set inst [place_cell $::tile_clock_buffer tile_clock_branch_$index $x $spine_y]
@@ -119,7 +121,7 @@ proc tile_clock_build {} {
     lappend branches [list $x $inst]
   }
   set centre_x [expr {([lindex $branches 0 0] + [lindex $branches 1 0]) / 2.0}]
-  set net [clock_net tile_clock_centre]
+  set net [clock_net tile_clock_centre_net]
   foreach branch $branches {
     [[lindex $branch 1] findITerm A] connect $net
   }
@@ -133,7 +135,7 @@ proc tile_clock_build {} {
   set load $centre
   for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
     set x [expr {$port_x + $::tile_clock_root_offset + $stage * ($centre_x - $port_x - $::tile_clock_root_offset) / $stages}]
-    set net [clock_net tile_clock_trunk_$stage]
+    set net [clock_net tile_clock_trunk_net_$stage]
     [$load findITerm A] connect $net
     set load [place_cell $::tile_clock_buffer tile_clock_trunk_$stage $x $spine_y]
     [$load findITerm Y] connect $net
@@ -141,8 +143,8 @@ proc tile_clock_build {} {
   [$load findITerm A] connect $port_net
 
   # the registers' tree, fed from the west branch beside the west column
-  set branch_net [$block findNet tile_clock_branch_0]
-  set top_net [clock_net tile_clock_top]
+  set branch_net [$block findNet tile_clock_branch_net_0]
+  set top_net [clock_net tile_clock_top_net]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $load} {
       $iterm disconnect
