@@ -88,3 +88,91 @@ check-flat-timing-fault:
 	@grep -q '^session .*: exit status [1-9]' $(FLAT_TIMING_FAULT_OUT)/port.result
 	@grep -q '^FAIL port_paths func $(FLAT_TIMING_FAULT_CORNER): setup WNS -[0-9.]* ps at inv_ready (' $(FLAT_TIMING_FAULT_OUT)/port.result
 	@echo "PASS check-flat-timing-fault: all three cases fail on their own item"
+
+# Liberty views against flat timing
+# For each mode and check, one flat session, one session of the top on the tile's views as
+# its sign-off reads it, and one of a wrapper around the top's own view, which takes the flat
+# session's constraints and reference arrivals. The target reports and fails only for a
+# session that does not run or ends without its results.
+OPENROAD ?= openroad
+PYTHON ?= python3
+.PHONY: check-view-agreement check-view-agreement-fault
+VIEW_AGREEMENT_OUT ?= $(BUILD)/own_checks/view_agreement
+VIEW_AGREEMENT_RUNS := func_setup_SS func_hold_FF shift_setup_SS shift_hold_FF
+VIEW_AGREEMENT_TIMEOUT ?= 1500
+VIEW_AGREEMENT_SDC_func ?= constraints/tif_top_flat_func.sdc
+VIEW_AGREEMENT_SDC_shift ?=
+view_top_netlist = $(or $(TOP_NETLIST),$(BUILD)/tif_top/11_eco.v)
+view_top_spef = $(or $(TOP_SPEF),$(BUILD)/tif_top/11_eco.spef)
+view_tile_netlist = $(or $(TILE_NETLIST),$(BUILD)/tif_tile/11_eco.v)
+view_tile_spef = $(or $(TILE_SPEF),$(BUILD)/tif_tile/11_eco.spef)
+# the sign-off's tile views, not the flow's TILE_VIEWS, which default to the placed tile's abstract
+VIEW_AGREEMENT_TOP_ODB ?= $(BUILD)/tif_top/11_eco.odb
+VIEW_AGREEMENT_TILE_VIEWS ?= $(BUILD)/tif_tile/views
+VIEW_AGREEMENT_TOP_VIEWS ?= $(BUILD)/handoff
+view_top_odb = $(VIEW_AGREEMENT_TOP_ODB)
+view_tile_views = $(VIEW_AGREEMENT_TILE_VIEWS)
+view_top_views = $(VIEW_AGREEMENT_TOP_VIEWS)
+view_inputs = $(view_top_netlist) $(view_top_spef) $(view_top_odb) $(view_tile_netlist) $(view_tile_spef) \
+  $(foreach corner,SS FF,$(view_tile_views)/tif_tile_$(corner).lib $(view_top_views)/tif_top_$(corner).lib)
+
+# Reading the shift constraints takes most of a flat session's time, and all of it in one
+# thread, so at most 6 threads run: the two shift sessions with 2, every other with 1.
+VIEW_AGREEMENT_JOBS ?= 4
+view_flat_threads = $(if $(filter shift,$(1)),2,1)
+
+view_run_mode = $(word 1,$(subst _, ,$(1)))
+view_run_check = $(word 2,$(subst _, ,$(1)))
+view_run_corner = $(word 3,$(subst _, ,$(1)))
+
+# one session: kind, run, environment, command
+# Its exit status and run time go to RUN.KIND.status, for the summary to judge.
+view_agreement_session = @mkdir -p $(VIEW_AGREEMENT_OUT); rm -f $(VIEW_AGREEMENT_OUT)/$(2).$(1).*; start=$$(date +%s); \
+  SESSION=$(1) MODE=$(call view_run_mode,$(2)) CHECK=$(call view_run_check,$(2)) CORNER=$(call view_run_corner,$(2)) \
+    OUT=$(VIEW_AGREEMENT_OUT)/$(2).$(1).tsv FLOW_HOME=$(FLOW_HOME) $(3) \
+    timeout $(VIEW_AGREEMENT_TIMEOUT) $(4) > $(VIEW_AGREEMENT_OUT)/$(2).$(1).log 2>&1; \
+  status=$$?; \
+  echo "$$status $$(( $$(date +%s) - start ))" > $(VIEW_AGREEMENT_OUT)/$(2).$(1).status; \
+  echo "view-agreement $(2) $(1): exit status $$status, $$(( $$(date +%s) - start )) s"
+
+view-agreement-flat-%:
+	$(call view_agreement_session,flat,$*,TOP_NETLIST=$(view_top_netlist) TOP_SPEF=$(view_top_spef) \
+	  TILE_NETLIST=$(view_tile_netlist) TILE_SPEF=$(view_tile_spef) CASE_SDC="$(VIEW_AGREEMENT_SDC_$(call view_run_mode,$*))",\
+	  $(STA) -no_init -threads $(call view_flat_threads,$(call view_run_mode,$*)) -exit scripts/view_agreement.tcl)
+
+view-agreement-top-%:
+	$(call view_agreement_session,top,$*,ODB=$(view_top_odb) SPEF=$(view_top_spef) \
+	  TILE_LIB=$(view_tile_views)/tif_tile_$(call view_run_corner,$*).lib,\
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/view_agreement.tcl)
+
+view-agreement-wrapper-%: view-agreement-flat-%
+	$(call view_agreement_session,wrapper,$*,VIEW_LIB=$(view_top_views)/tif_top_$(call view_run_corner,$*).lib \
+	  FLAT=$(VIEW_AGREEMENT_OUT)/$*.flat.tsv,\
+	  $(STA) -no_init -threads 1 -exit scripts/view_agreement.tcl)
+
+check-view-agreement:
+	@mkdir -p $(VIEW_AGREEMENT_OUT)
+	@rm -f $(VIEW_AGREEMENT_OUT)/*.status $(VIEW_AGREEMENT_OUT)/summary.txt
+	@stat -L -c '%n %s %Y' $(view_inputs) > $(VIEW_AGREEMENT_OUT)/inputs.txt 2>&1 || true
+	@start=$$(date +%s); \
+	  $(flat_timing_make) -j $(VIEW_AGREEMENT_JOBS) $(addprefix view-agreement-wrapper-,$(VIEW_AGREEMENT_RUNS)) \
+	    $(addprefix view-agreement-top-,$(VIEW_AGREEMENT_RUNS)); \
+	  echo "sessions $$(( $$(date +%s) - start )) s" > $(VIEW_AGREEMENT_OUT)/run_time.txt
+	@$(PYTHON) scripts/view_agreement.py --dir $(VIEW_AGREEMENT_OUT) $(addprefix --run ,$(VIEW_AGREEMENT_RUNS)) \
+	  --summary $(VIEW_AGREEMENT_OUT)/summary.txt --details $(VIEW_AGREEMENT_OUT)/details.txt; status=$$?; \
+	  stat -L -c '%n %s %Y' $(view_inputs) 2>&1 | cmp -s - $(VIEW_AGREEMENT_OUT)/inputs.txt || \
+	    { echo "FAIL inputs: a netlist, SPEF, database or view changed during the run" | tee -a $(VIEW_AGREEMENT_OUT)/summary.txt; status=1; }; \
+	  exit $$status
+
+# A tile view without the tile's cell must stop the top's session and fail the summary.
+VIEW_AGREEMENT_FAULT_OUT := $(VIEW_AGREEMENT_OUT)/fault
+
+check-view-agreement-fault:
+	@rm -rf $(VIEW_AGREEMENT_FAULT_OUT)
+	@$(flat_timing_make) view-agreement-top-func_setup_SS VIEW_AGREEMENT_OUT=$(VIEW_AGREEMENT_FAULT_OUT) \
+	  VIEW_AGREEMENT_TILE_VIEWS=tests/cases/view_agreement
+	@! $(PYTHON) scripts/view_agreement.py --dir $(VIEW_AGREEMENT_FAULT_OUT) --run func_setup_SS \
+	  --summary $(VIEW_AGREEMENT_FAULT_OUT)/summary.txt --details $(VIEW_AGREEMENT_FAULT_OUT)/details.txt
+	@grep -q '^FAIL view tif_tile func setup SS: .*top session exit status [1-9]' $(VIEW_AGREEMENT_FAULT_OUT)/summary.txt
+	@grep -q 'has no cell tif_tile' $(VIEW_AGREEMENT_FAULT_OUT)/func_setup_SS.top.log
+	@echo "PASS check-view-agreement-fault: the top's session stops on a tile view without the tile's cell"
