@@ -166,14 +166,16 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        nothing of the top lies along the die's north and south edges.
      - The layout check of both levels (pin sides, spine order, west order, edge strips), which fails on
        one moved scan pin (``check-floorplan-moved``). Global route of the placed top: at most 383 nets
-       across the spine, against 375 in the first pass (run record Closure at RTL freeze).
+       across the spine, against 375 in the first pass (run record Closure at RTL freeze). Passes on
+       both final databases.
    * - R11
      - The routed tile was at 60.9% against 58%, and the top's 55 um west strip held about 1,200 um2 of
        cells in 8,250 um2.
      - high
      - Tile 90 x 65.61 um (5,905 um2), whose routed cells and taps take 57.0% of its core, and a 24 um
        west strip, for a 416.16 x 150 um die (62,424 um2). The die-area goals are in the limits.
-     - ``signoff`` goals at both levels, the own utilization and channel checks (release run).
+     - ``signoff`` goals at both levels, the own utilization and channel checks: tile 57.0% and
+       5,904.9 um2, top 62,424 um2, channels 10.008 and 11.88 um (pass).
    * - R12
      - Flat timing reported port paths without judging them, and one read -10.3 ps in shift at FF
        (``ring_out_frame``), with no pending row.
@@ -183,7 +185,8 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        about 80 ps before the tiles of pair 0, so the top's flow now repairs the hold of its shift
        outputs and own chains against 85 ps more.
      - ``make check-flat-timing`` at every mode and corner, and its case on an output budget that no
-       path meets (``check-flat-timing-fault``).
+       path meets (``check-flat-timing-fault``). On the rebuilt top, port paths pass at SS and TT and
+       miss by 0.8 ps of hold at FF on ``fill_data[68]`` (open).
    * - R13
      - Ten ``lane_target`` registers of the top sat 54.7 ps from the mean arrival of the registers across
        the tile pins at SS (44.4 ps allowed), because a clock-leaf step after the tree moved them
@@ -193,7 +196,10 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        H-tree of equal branches, and delay buffers at the root balance the top's registers against the
        tiles' insertion delay from their views.
      - The own port-register balance (``port_skew``) at SS, TT and FF in flat timing, and ``signoff``'s
-       port skew at each level.
+       port skew at each level. The tiles' pins now arrive within 0.2 ps of each other on estimated
+       wires, but 14 ``lane_target`` registers read 70.2 ps from the mean at SS, on a leaf net that the
+       tree builder did not split (139.5 ps of clock-pin slew), and the routed tree reads the top's
+       registers 44 ps later against the tiles than the placed one (open).
    * - R14
      - The shipped SDC sourced the sign-off tool's helper for its port budgets, and the top had no LEF
        or Liberty view.
@@ -201,7 +207,7 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
      - The hand-off SDC is written out by ``write_sdc`` for each level, mode and corner, and the top
        gets its own LEF and Liberty at SS, TT and FF.
      - ``make handoff`` and ``check-handoff-sdc``: every port slack read back alone equals the
-       sign-off's within 0.001 ps.
+       sign-off's within 0.001 ps, on the first release's databases. Not yet run on this release's.
    * - R15
      - The plan gave the top as about 15,000 cells against 2,967 synthesized, and the intake queue as
        one register, with no reason for either.
@@ -214,7 +220,9 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        and the release run had no lock to compare.
      - low
      - One ``make signoff`` from a clean checkout of the release commit, with the lock beside it.
-     - Run record Release run.
+     - Run record Release run: it ran as one command in 1 h 50 min with the lock compared, and the
+       tile passed, but the top's netlist could not be read (a net and a buffer of one name). The top
+       was rebuilt with the fix outside ``make signoff`` (open).
    * - T5
      - The spine has 741 horizontal tracks in 11.88 um, fewer where the spine's cells use M2, and at
        least 465 nets must cross x = 69 um once the scan chains run along it.

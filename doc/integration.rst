@@ -255,27 +255,29 @@ the power of its own run.
      - Power
    * - tile, power virus
      - 0.8%
-     - @@tile_ir_virus_vdd@@
-     - @@tile_ir_virus_vss@@
-     - @@tile_power_virus@@
+     - 0.264% (1.85 mV)
+     - 0.273% (1.91 mV)
+     - 4.26 mW
    * - tile, shift
      - 0.8%
-     - @@tile_ir_shift_vdd@@
-     - @@tile_ir_shift_vss@@
-     - @@tile_power_shift@@
+     - 0.125% (0.87 mV)
+     - 0.121% (0.85 mV)
+     - 5.65 mW
    * - top, power virus
      - 1.6%
-     - @@top_ir_virus_vdd@@
-     - @@top_ir_virus_vss@@
-     - @@top_power_virus@@
+     - 1.11% (7.75 mV)
+     - 1.08% (7.54 mV)
+     - 41.9 mW
    * - top, shift
      - 1.6%
-     - @@top_ir_shift_vdd@@
-     - @@top_ir_shift_vss@@
-     - @@top_power_shift@@
+     - 0.822% (5.75 mV)
+     - 0.583% (4.08 mV)
+     - 48.8 mW
 
-The drops are those of the release run as ``signoff`` reports them, in percent of its 0.7 V supply and
-in mV. The top's power includes its eight tiles.
+The drops are those that ``signoff`` reports, in percent of its 0.7 V supply and in mV, for the tile of
+the release run and for the top rebuilt on it (run record Release run). The top's power includes its
+eight tiles. Its worst drops are at ``u_tile_7`` in shift (368.98, 114.04 um), because the last bump
+column is at x = 375 um and the die ends 41 um east of it, so tiles 6 and 7 are fed from one side.
 
 Clocks
 ------
@@ -323,8 +325,8 @@ reported in ``build/tif_top/reports/6_tile_clock.txt``. The other clocks have th
 trees.
 
 The insertion delay of every clock pin at each corner is in the Liberty views (``min_clock_tree_path``
-and ``max_clock_tree_path``). The top's SS view gives ``clk`` an insertion delay of
-@@top_clk_insertion_ss@@.
+and ``max_clock_tree_path``). The top's own views, written by ``make handoff``, carry its ``clk`` insertion delay at each corner
+the same way.
 
 Resets
 ------
@@ -654,9 +656,16 @@ each view is compared with flat timing of the released netlists, which reads bot
 SPEF together (``make check-flat-timing``). For the tile, the paths through the tile pins are compared as
 the top's sign-off times them through the tile's view and as flat timing times them through the tile's
 netlist. For the top, the setup and hold times at its inputs and the clock-to-output delays at its
-outputs in its view are compared with the same paths in flat timing. The table gives the largest
-difference in slack over those paths in the release run, positive where the view reads more slack than
-flat timing.
+outputs in its view are compared with the same paths in flat timing (``make check-view-agreement``).
+The table gives the largest difference in slack over those paths, positive where the view reads more
+slack than flat timing. It was measured on the databases of the first release (tile 90 x 62.1 um),
+because the release run's own top netlist could not be read (run record Release run). Between
+registers through the tile pins the tile view is 3 to 33 ps optimistic, the ring hops between two
+tiles the most. The top view's outputs agree in setup within 3.5 ps. Its inputs are 20 to 34 ps
+optimistic in setup, and ``scan_in``, whose paths pass through the tile views inside the top's view,
+up to 72.3 ps, because ``write_timing_model`` leaves the 5% derates out of the setup and hold values
+it writes. Hold at the outputs is optimistic by up to 18 ps, since a clock-to-output arc carries only
+its latest delay.
 
 .. list-table::
    :header-rows: 1
@@ -668,20 +677,20 @@ flat timing.
      - Hold at FF
    * - tile
      - functional
-     - @@tile_view_setup_flat@@
-     - @@tile_view_hold_flat@@
+     - +31.4 ps (``u_tile_3`` ring_out)
+     - +18.5 ps (``u_tile_5`` ring_out)
    * - tile
      - shift
-     - @@tile_view_shift_setup_flat@@
-     - @@tile_view_shift_hold_flat@@
+     - +33.0 ps (``u_tile_1`` ring_out)
+     - +19.3 ps (``u_tile_0`` fill)
    * - top
      - functional
-     - @@top_view_setup_flat@@
-     - @@top_view_hold_flat@@
+     - +66.6 ps (``scan_in``)
+     - +30.3 ps (``scan_in``)
    * - top
      - shift
-     - @@top_view_shift_setup_flat@@
-     - @@top_view_shift_hold_flat@@
+     - +72.3 ps (``scan_in``)
+     - +31.0 ps (``scan_in``)
 
 A positive figure is slack that the view shows and the layout does not have, so timing of the chip
 through that view is optimistic by as much on those paths.

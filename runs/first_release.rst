@@ -1,5 +1,5 @@
-Release run
-===========
+First release run
+=================
 
 The release run built and signed off both levels from a clean clone of the repository, through the
 steps of ``make signoff`` (``signoff-build``, then ``signoff-tile``, ``signoff-tile-shift``,

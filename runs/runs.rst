@@ -136,7 +136,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      -
-     - release.rst
+     - first_release.rst
    * - release, tile inputs unlimited, signoff
      - top
      - 11_eco
@@ -146,7 +146,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      -
-     - release.rst
+     - first_release.rst
    * - release, signoff (SIGNOFF PASS)
      - top
      - 11_eco
@@ -156,7 +156,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,203.3
-     - release.rst
+     - first_release.rst
    * - release, tile signed off again (SIGNOFF PASS)
      - tile
      - 11_eco
@@ -166,7 +166,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,182.1
-     - release.rst
+     - first_release.rst
    * - 90 x 65.61 um, pins on the spine edge, placed
      - tile
      - 5_place
@@ -227,3 +227,33 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      -
      -
      - closure.rst
+   * - release run, make signoff from a clean clone (SIGNOFF PASS)
+     - tile
+     - 11_eco
+     - +16.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,151.5
+     - release.rst
+   * - release run, signoff (netlist unreadable)
+     - top
+     - 11_eco
+     - +16.7
+     - 0
+     - -30.1
+     - 0
+     -
+     - 1,213.6
+     - release.rst
+   * - rebuilt top at ff984fc on the release run's tile, signoff
+     - top
+     - 11_eco
+     - +29.5
+     - 0
+     - -30.1
+     - 0
+     - 0
+     - 1,213.6
+     - release.rst

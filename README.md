@@ -4,55 +4,59 @@ Inverurie-TIF is the TLB range-invalidation filter of a 96-core server processor
 summary of the translations that each core's TLBs may hold and turns every range invalidation into the
 96-bit set of cores that may hold an affected entry, so a shootdown goes only to those cores. It takes one
 invalidation and two fills per cycle at 1.125 GHz and answers 9 cycles after the request. The design is
-eight hardened tiles (`tif_tile`, 12 cores each, 3 summary entries a core, 90 x 62.1 um) under one top
-level (`tif_top`, 450 x 150 um), in ASAP7 at the slow corner (SS, 0.63 V, 100 C), taken from
+eight hardened tiles (`tif_tile`, 12 cores each, 3 summary entries a core, 90 x 65.61 um) under one top
+level (`tif_top`, 416.16 x 150 um), in ASAP7 at the slow corner (SS, 0.63 V, 100 C), taken from
 SystemVerilog to GDS with the project's own Yosys and OpenROAD Tcl flow driven by make.
 
 ![routed top level, eight tiles around the spine](runs/tif_top_routed.png)
 
-The design is **not signed off**. In the release run the whole `signoff` run of each level gives SIGNOFF
-PASS, but two targets that `signoff` does not judge are missed: the routed tile's utilization (60.9%
-against 58%, after three other outlines failed within the die) and the balance of the registers on either
-side of the tile pins in the project's flat timing (54.7 ps from their mean at SS, against 44.4 ps). Every open item is listed with its figure in `signoff/pending`.
+The design is **not signed off**. In the release run (`make signoff` as one command from a clean clone
+of commit 5841c60, 1 h 50 min) the tile gave SIGNOFF PASS, but the top's netlist could not be read,
+because the script that builds the tiles' clock tree gave nets and their buffers one name. The fix
+(commit ff984fc) was signed off on a top rebuilt from it on the release run's tile, which is not a clean
+`make signoff`. That top fails two items of `signoff`: hold in shift mode on three scan inputs of tile
+pair 1 (-30.1 ps at FF) and the clock-pin slew of sixteen `lane_target` registers (139.5 ps at TT
+against 60 ps). The project's flat timing fails the balance across the tile pins on fourteen of the same
+registers (70.2 ps from the mean at SS against 44.4 ps) and one port path by 0.8 ps of hold at FF. Every
+open item stands with its figure in `signoff/pending`, and the runs are recorded in `runs/release.rst`.
 
 ## Targets and results
 
-Figures come from the release run (record in `runs/release.rst`, figures in `runs/signoff.csv`): the
-tile's final ECO database of commit 064d895, signed off again at commit b8b5877, and the top built on
-that tile's views at commit 7cd9a4f. Bench figures come from the power-virus run, shift power and IR
-from the shift run, and flat timing from `make check-flat-timing` on both final netlists.
+Tile figures come from the release run (commit 5841c60, run record Release run). Top figures come from
+the top rebuilt at commit ff984fc on that run's tile, in a build folder of its own, with its own
+`signoff` runs and own checks; flat timing reads that top with the release run's tile.
 
 | target | required | tile | top |
 |---|---|---|---|
-| clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +13.7 ps | +34.1 ps; flat +13.7 ps |
-| hold, both modes, SS, TT and FF | 10 ps uncertainty | +2.1 ps (FF) | +12.1 ps (func FF); flat +2.1 ps between registers |
+| clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +16.7 ps | +29.5 ps; flat +16.7 ps |
+| hold, both modes, SS, TT and FF | 10 ps uncertainty | +5.1 ps (FF) | -30.1 ps in shift at FF on 3 scan inputs of pair 1 (open); flat between registers passes at every functional corner |
 | ring_clk; scan_clk in four phases | 4 ns; 5 ns | met | met |
-| port budgets | 400 / 355 / 445 ps, ring 1.8 ns, scan 2.5 ns | sdc check passes | sdc check passes |
-| slew, capacitance, fanout | Liberty limits | met | met; tile inputs held to 100 ps |
-| clock-pin slew at TT | 60 ps | 36.9 ps | 51.2 ps |
-| port-register skew | 5% of the period | met | met; flat across tile pins 54.7 ps against 44.4 at SS (open) |
+| port budgets | 400 / 355 / 445 ps, ring 1.8 ns, scan 2.5 ns | sdc check passes | sdc check passes; flat port paths pass at SS and TT, -0.8 ps of hold at FF on fill_data[68] (open) |
+| slew, capacitance, fanout | Liberty limits | met | met |
+| clock-pin slew at TT | 60 ps | met | 139.5 ps on 16 `lane_target` registers (open) |
+| balance across the tile pins | 5% of the period (44.4 ps) | | flat: 70.2 ps at SS on 14 `lane_target` registers (open) |
 | latency, request to core set | at most 10 cycles | 9 cycles | 9 cycles |
 | throughput | 1 invalidation and 2 fills a cycle | 1000 and 2000 per 1000 cycles | same |
 | compare of one entry | within 2 cycles | 2 cycles (cycles 4 and 5) | |
-| SLVT share | at most 25% | 88 of 25,693 cells (0.3%) | none |
-| utilization | 58% routed | 60.9% (open) | |
+| SLVT share | at most 25% | 108 of 25,357 cells (0.4%) | 70 of 9,068 (0.8%) |
+| utilization | 58% routed | 57.0% (3,176 of 5,571 um2) | |
+| die area | tile 5,950 um2, top 64,000 um2 | 5,904.9 um2 (90 x 65.61 um) | 62,424 um2 (416.16 x 150 um) |
 | channels between tiles | at most 12 um | | 10.008 um columns, 11.88 um spine |
+| pins | wide interfaces on the spine edge and the west edge | all 211 on the spine edge, in order | all 562 on the west edge, in order |
 | layers | tile M1 to M5, M6 grid; top to M7, M8 and M9 power | met | met |
-| static IR drop, power virus | 0.8% tile, 1.6% top (3% in all at 1.25 times) | 0.538% (4.38 mW) | 0.909% (41.7 mW with the tiles) |
-| static IR drop, shift | same | 0.162% (5.90 mW) | 0.819% (50.4 mW with the tiles) |
-| scan chains | at most 400 flops, within 5% | 12 chains of 274 to 275 | 3 chains of 283 to 286; 274 to 286 over both (4.2%) |
-| cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,693 placed | 2,967 synthesized, 10,076 placed; 215,620 placed in all |
+| static IR drop, power virus | 0.8% tile, 1.6% top (3% in all at 1.25 times) | 0.273% (4.26 mW) | 1.11% (41.9 mW with the tiles) |
+| static IR drop, shift | same | 0.125% (5.65 mW) | 0.822% (48.8 mW with the tiles) |
+| scan chains | at most 400 flops, within 5% | 12 chains of 274 to 275 | 3 chains of 284 to 285; 274 to 285 over both (3.9%) |
+| cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,357 placed | 2,967 synthesized, 9,068 placed; 211,924 placed in all |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
 | scan shift and four-state, final netlists | every chain; no control output unknown | pass, pass | pass (99 chains), pass |
-| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 29/30 and 17/20 | pass, 100%, 27/30 and 17/20 |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 29/30 and 17/20 by the top's bench (30/30 and 19/20 with the tile's own) | pass, 100%, 28/30 and 18/20 |
 
-The SDC files set no limit on clock-path slew, so no own clock-slew script is called for. `signoff`'s
-clocks check holds every register clock pin to 60 ps at TT.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0ec8102, the last change to `rtl/`, and the release run is of that RTL.
-After freeze an RTL change needs a reason from a report, a review or a failing test, and names it in its
+The RTL is frozen at commit 0ec8102, the last change to `rtl/`, and every run here is of that RTL. After
+freeze an RTL change needs a reason from a report, a review or a failing test, and names it in its
 commit. None has been made. Coverage (90% of lines and branches) is part of CI from freeze on.
 
 ## Building and testing
@@ -64,24 +68,25 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's directed cases, `signoff run --only lock,design,bench,coverage` on both
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
-(and its failing case) and the four-state reset simulations. A clean clone passed all ten steps in
-960 s at commit d24a21a.
+and its failing case, the four-state reset simulations and the tile bench's failing case. A clean clone
+passed all eleven steps in 874 s at commit 5841c60.
 
 | target | what it does |
 |---|---|
 | `make tif_tile-place` | tile through synthesis, floorplan, power grid, scan, placement (build/tif_tile) |
 | `make tif_tile-eco tif_tile-views` | tile through clock tree, routing, fill, the two ECO stages and GDS, then its LEF and Liberty views |
 | `make tif_top-eco TILE_VIEWS=build/tif_tile/views TILE_GDS=build/tif_tile/11_eco.gds` | top on the routed tile, through the same stages |
-| `make signoff` | both levels from RTL to GDS, `signoff` at both levels with the power virus and the shift workload, and the own checks on the final databases |
-| `make check-flat-timing` | flat timing and port-register balance across the hierarchy (with `check-flat-timing-fault`) |
+| `make signoff` | both levels from RTL to GDS, `signoff` at both levels with the power virus and the shift workload, and the own checks on the final databases, side by side where they can be |
+| `make check-flat-timing` | flat timing across the hierarchy: registers, port paths and the balance across the tile pins (with `check-flat-timing-fault`) |
+| `make handoff` | hand-off views of both levels in build/handoff, with `check-handoff-sdc` (and its fault case) |
 | `make model` | the Murphi protocol models (outside CI, 538 s at commit 0cc4185) |
-| `make handoff` | the hand-off views in build/handoff |
 
-The steps of `make signoff` took these times in the release run, each started on its own: the tile to
-GDS and views about 50 minutes (its own release), the top to GDS 783 s, `signoff-tile` 620 s,
-`signoff-tile-shift` 298 s, `signoff-top` 1,240 s, `signoff-top-shift` 196 s, `check-flat-timing`
-1,346 s, `check-scan-shift` 26 s (tile) and 233 s (top), `check-four-state` 70 s and the layout checks
-under 10 s each. `make signoff` has not yet run as one command from a clean checkout.
+In the release run the steps of `make signoff` took: the tile to GDS and views 2,414 s, the top
+2,788 s (started after the tile), `signoff-tile` 890 s and `signoff-tile-shift` 309 s beside the top's
+build, `signoff-top` 1,378 s, `signoff-top-shift` 37 s, flat timing 211 s, the four-state and scan shift
+simulations 9 s and 35 s and the layout checks under 10 s each, 6,617 s in all (1 h 50 min). The top's
+steps ended early on the unreadable netlist, so a passing run takes longer (the top's sign-off alone
+took about 19 minutes at 8 threads on the rebuilt top, and flat timing about 20 minutes).
 
 `build/` is a link to a folder under /var/cache on the development machines and a plain folder in CI.
 Every stage is keyed on a hash of its inputs' contents and runs with a pinned thread count.
@@ -97,35 +102,42 @@ it is installed (`$FLOW_HOME/platforms/asap7`) and copies none of its files.
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (structure, floorplan, clocking,
 budgets), `interface.rst` (ports, registers, ordering, resets, the system contract), `design_review.rst`,
-`models.rst` and `integration.rst` (hand-off, pin order, IR, the own checks). Run records and layout
-pictures are in `runs/`, with the table of runs in `runs/runs.rst`.
+`models.rst` and `integration.rst` (outline, pins, bumps, clocks, modes, scan, IR and the hand-off).
+Run records and layout pictures are in `runs/`, with the table of runs in `runs/runs.rst`.
 
 ## Known weaknesses
 
-- The routed tile misses the 58% utilization target at 60.9%. Taller tiles left no room for the top's
-  scan port buffers or its power grid at the die edge, and a wider tile needed more repair and did not
-  finish its detailed route (run record Tile outline at RTL freeze).
-- The project's flat timing finds ten `lane_target` registers of the top up to 54.7 ps from the mean
-  clock arrival of the registers across the tile pins at SS, against 44.4 ps. They sit behind the
-  buffers that the top's clock-leaf step adds for clock-pin slew. Flat setup and hold between registers
-  pass at every corner and mode.
-- Flat timing leaves port paths to the top's sign-off run, whose budgets count from the top's own
-  registers. In shift mode at FF one such path reads -10.3 ps in the flat session.
-- The tile's hold slack is +2.1 ps at FF, alone and in flat timing.
-- The release uses the tile database of commit 064d895. The tile's flow scripts have changed since only
-  in ways that give the tile the same commands, but the tile was not rebuilt from a clean checkout in
-  this release, and `make signoff` was run as its separate steps rather than as one command.
+- The release run's own top did not pass: the tiles' clock tree script gave nets and their buffers one
+  name, which no netlist reader accepts (run record Release run). The fix (commit ff984fc) was
+  signed off only on a top rebuilt from it in a build folder of its own, not in a `make signoff` from a
+  clean checkout.
+- The balance of the top's clk tree is struck on estimated wires at the tree stage. On global-route
+  parasitics the top's registers read 44 ps later against the tiles than they did there (placed,
+  -14.4 ps), and the tiles' eight pins spread over 37 ps instead of 0.2 ps, so the routed tree is not
+  the one that was balanced. The balance is to be struck again on global-route parasitics, with the tiles' tree routed on fixed layers.
+- Sixteen `lane_target` registers along the spine share one leaf net of the registers' tree, which the
+  tree builder's clusters did not split, and their clock pins see up to 139.5 ps at TT against 60 ps.
 - The top's shift-mode power counts each tile at the power of the tile's own shift run, written into
   `signoff/tif_top_shift.toml` by `scripts/shift_power_config.py`, because `signoff` adds only a whole
   run's power. Its IR figure is an estimate in that sense.
 - Flat timing leaves the enable and test pins of clock gates free, its own workaround for OpenSTA passing
-  no rising edge through a gate held open.
-- Mutants that no port can show survive in both draws: extra reload requests and an inverted reload
-  synchronizer stage in the configuration crossing, a shadow that loads every cycle, the spine's request
-  valid stuck at 1 (the collector masks idle hits with its own valid), the ring clock mux's test select
-  stuck at 0, and a status copy taken every cycle. Each stays inside the timing windows that the
-  interface allows. A tile-level bench would see the idle hits at the tile's own port.
+  no rising edge through a gate held open. Every session reports that all 208 gates keep their enable
+  checks.
+- Mutants that no port can show survive: in the tile's draw, an inverted reload announcement (the
+  shadow then reloads every ring period with current values, which changes only power); in the top's,
+  the spine's request valid stuck at 1 twice (the collector masks idle hits with its own valid), an
+  inverted reload synchronizer stage (every change is still seen as one), and a shadow that loads while
+  the toggle holds (only one tile's ready rises early, and the top's ready is the AND of all eight; the
+  tile bench kills it in the tile's draw).
+- The tile bench runs ring_clk at exactly six clk periods (5.33 ns) for its crossing runs, slower than the
+  4 ns of the specification, and derives the tile's ring and reset windows from the top's rules.
+- The hand-off SDC is one file per level, mode and corner, since the budgets count from the register
+  nearest the mean arrival at each corner. A file used at another corner is off by up to 2 ps.
+- The column pitch is 100.008 um, so that the tiles' pins stay on the top's M3 tracks, and the last column
+  sits 24 nm off the bump pitch.
+- The top's west pins end at y = 143.87 um, 0.72 um south of a centred order, because the script counts
+  each group gap on top of a pitch. A tile's scan pair can sit up to 4 um east of the middle of its
+  chain's stripe where other pins come first.
 - The bench takes about 40 s in `signoff`'s bench check, close to its 40 s budget. Simulation itself
-  takes 1.8 s; the rest is the Verilator build.
-- The shipped SDC files source the `signoff` package's `sdc.tcl` for the port budgets, so they are not
-  self-contained outside this machine.
+  takes under 2 s; the rest is the Verilator build.
+
