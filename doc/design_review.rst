@@ -185,8 +185,9 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        about 80 ps before the tiles of pair 0, so the top's flow now repairs the hold of its shift
        outputs and own chains against 85 ps more.
      - ``make check-flat-timing`` at every mode and corner, and its case on an output budget that no
-       path meets (``check-flat-timing-fault``). On the rebuilt top, port paths pass at SS and TT and
-       miss by 0.8 ps of hold at FF on ``fill_data[68]`` (open).
+       path meets (``check-flat-timing-fault``). On the rebuilt top, port paths pass in shift at every
+       corner (hold +62.2 ps at FF at worst) and in functional mode at SS and TT, and miss by 0.8 ps of
+       hold at FF on ``fill_data[68]`` (open).
    * - R13
      - Ten ``lane_target`` registers of the top sat 54.7 ps from the mean arrival of the registers across
        the tile pins at SS (44.4 ps allowed), because a clock-leaf step after the tree moved them

@@ -162,7 +162,9 @@ Own checks on the final databases:
        ``fill_data[68]``. The balance across the tile pins fails at every corner on 14
        ``lane_target`` registers, 70.2 ps from the mean at SS against 44.4 ps.
    * - flat timing, shift
-     - {{FLAT_SHIFT}}
+     - pass at SS, TT and FF: between registers (hold +5.1 ps at FF), port paths (hold +62.2 ps
+       at FF at worst, where ``ring_out_frame`` had read -10.3 ps) and the balance of every scan
+       phase
 
 On global-route parasitics the top's registers read 44.1 ps later against the tiles' pins plus their
 view's insertion delay than the tree stage's estimate had them (-14.4 ps), and the tiles' eight pins

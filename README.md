@@ -31,7 +31,7 @@ the top rebuilt at commit ff984fc on that run's tile, in a build folder of its o
 | clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +16.7 ps | +29.5 ps; flat +16.7 ps |
 | hold, both modes, SS, TT and FF | 10 ps uncertainty | +5.1 ps (FF) | -30.1 ps in shift at FF on 3 scan inputs of pair 1 (open); flat between registers passes at every functional corner |
 | ring_clk; scan_clk in four phases | 4 ns; 5 ns | met | met |
-| port budgets | 400 / 355 / 445 ps, ring 1.8 ns, scan 2.5 ns | sdc check passes | sdc check passes; flat port paths pass at SS and TT, -0.8 ps of hold at FF on fill_data[68] (open) |
+| port budgets | 400 / 355 / 445 ps, ring 1.8 ns, scan 2.5 ns | sdc check passes | sdc check passes; flat port paths pass in shift at every corner and in functional mode at SS and TT, -0.8 ps of hold at FF on fill_data[68] (open) |
 | slew, capacitance, fanout | Liberty limits | met | met |
 | clock-pin slew at TT | 60 ps | met | 139.5 ps on 16 `lane_target` registers (open) |
 | balance across the tile pins | 5% of the period (44.4 ps) | | flat: 70.2 ps at SS on 14 `lane_target` registers (open) |
