@@ -50,13 +50,13 @@ added or removed to meet either estimate.
    * - ``tif_tile``
      - 25,000
      - 22,355
-     - 25,353
+     - 25,357
      - release run
    * - ``tif_top``, own cells
      - 15,000
      - 2,967
-     - TOP_PLACED
-     - release run
+     - 9,068
+     - rebuilt top (run record Release run)
 
 The top's registers are the intake register (valid, 96 bits), the fill router's two lanes and its held
 lane, the forward spine (request, two fill lanes and each tile's lane select), the return spine (96 hits),
