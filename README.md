@@ -69,7 +69,7 @@ It runs the reference model's directed cases, `signoff run --only lock,design,be
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
 and its failing case, the four-state reset simulations and the tile bench's failing case. A clean clone
-passed all eleven steps in 874 s at commit 5841c60.
+passed all eleven steps in 938 s at commit 411c32d (and in 874 s at 5841c60, the release run's commit).
 
 | target | what it does |
 |---|---|
