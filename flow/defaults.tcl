@@ -11,6 +11,8 @@ set cts_setup_margin 0
 set grt_setup_margin 0
 set slew_margin 0
 set eco_hold_margin 0
+# the constraints of the routed ECO (func, or flow for both modes at once)
+set eco_constraints func
 set clock_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L

@@ -8,7 +8,7 @@ read_db $out/10_eco.odb
 set flavours {L SL}
 read_corner_views
 prepare_timing
-read_built_constraints constraints/${level}_func.sdc
+read_built_constraints constraints/${level}_${eco_constraints}.sdc
 read_spef_corners $out/9_final.spef
 
 set block [ord::get_db_block]

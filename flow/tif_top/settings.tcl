@@ -91,8 +91,14 @@ set sync_first_stage *sync_stage1*
 set place_density 0.60
 
 # The register tree's clusters are kept small, so that each leaf buffer sits among
-# its registers and the clock pins see less than 60 ps at TT.
-set cts_sink_args {-sink_clustering_size 10 -sink_clustering_max_diameter 30}
+# its registers and the clock pins see less than 60 ps at TT. The builder clusters sinks
+# only on nets of more than 200, and the top's register net has 199, so its H-tree's
+# branches decide the leaves. The registers crowd the west strip and thin out along the
+# spine, and at the builder's default branch capacity (0.6 of a region's sinks) the
+# spine's registers from x = 108 to 177 um shared one leaf driven from x = 92 um
+# (139.5 ps at TT once routed). At 0.8 each branch takes the sinks nearest to it, and no
+# leaf of the register tree spans more than 40 um (run record Top register tree).
+set cts_sink_args {-sink_clustering_size 10 -sink_clustering_max_diameter 30 -clustering_unbalance_ratio 0.8}
 
 # the tiles' clk tree along the spine, built and balanced by cts_script
 set cts_script flow/tif_top/tile_clock.tcl
@@ -114,9 +120,13 @@ set cts_setup_margin 50
 set grt_setup_margin 50
 set slew_margin 45
 set hold_margin 30
-# The tiles' scan_in of pair 1 read -30.1 ps of hold at FF in shift after routing,
-# against the margin that the tree stage's scan hold buffers had on estimated wires.
-set eco_hold_margin 10
+# The routed ECO repairs hold on the flow's constraints, which time both modes at once:
+# with the functional ones alone, the tiles' scan_in of pair 1 kept -30.1 ps of hold at
+# FF in shift after routing, against the margin that the tree stage's scan hold buffers
+# had on estimated wires. The margin covers the tile view's hold at FF, which flat timing
+# read up to 19.3 ps worse (fill_data[68] at -0.8 ps flat with the top at a 10 ps margin).
+set eco_constraints flow
+set eco_hold_margin 20
 set min_routing_layer M2
 set max_routing_layer M7
 
