@@ -46,7 +46,12 @@ foreach net [dict keys $late_loads] {
   set location [list [expr {$xs / [llength $pins] / $micron}] [expr {$ys / [llength $pins] / $micron}]]
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $pins] -location $location \
     -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split
-  odb::dbWire_destroy [[$block findNet $net] getWire]
+  # The wire to reroute is the one from the old driver, now ending at the new buffer. Found
+  # from the buffer's input, since insert_buffer may rename the net that it splits.
+  set driver_net [[[$block findInst eco_slew_buffer_$split] findITerm A] getNet]
+  if {[$driver_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$driver_net getWire]
+  }
   puts "eco: $net split, [llength $pins] late loads to eco_slew_buffer_$split"
   incr split
 }

@@ -18,6 +18,17 @@ tee -file $report {report_tns -digits 1}
 tee -append -file $report {report_worst_slack -max -digits 1}
 tee -append -file $report {report_worst_slack -min -digits 1}
 
+# A level's clock script may strike its balances again on global-route parasitics.
+if {$cts_script ne ""} {
+  source $cts_script
+  if {[llength [info procs grt_after_route]]} {
+    grt_after_route
+    estimate_parasitics -global_routing
+    tee -append -file $report {report_worst_slack -max -digits 1}
+    tee -append -file $report {report_worst_slack -min -digits 1}
+  }
+}
+
 # electrical repair
 # Slew and capacitance keep a margin, because the extracted wires load the drivers more.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

@@ -109,11 +109,13 @@ set tile_clock_delay_buffer BUFx4_ASAP7_75t_L
 set tile_clock_trunk_step 70.0
 set tile_clock_root_offset 3.0
 set tile_clock_tolerance 12.0
-# The top's registers take clk about 25 ps before the tiles' own. The forward hops into
-# the tiles (cycles 2 to 3) are the spine's tightest paths (-41.6 ps at global route with
-# the sides level), and the returning hits had over 200 ps to spare. The offset stays
-# well inside the 44.4 ps window around the mean arrival of the registers at the pins.
-set tile_clock_offset -25.0
+# The top's registers take clk a little before the tiles' own, which gives the forward hops
+# into the tiles (the spine's tightest paths) some of the difference. The balance is struck
+# at the tree stage and again on global-route parasitics, where the sides read 60 ps apart
+# from their placement estimates (run record Top register tree). The port registers of both
+# sides must stay within 44.4 ps of their common mean: the top's spread over about 24 ps
+# either side of its own mean, and the tiles' columns over 27 ps, so the offset stays small.
+set tile_clock_offset -10.0
 set tile_clock_functional {test_mode scan_en}
 set setup_margin 0
 set cts_setup_margin 50

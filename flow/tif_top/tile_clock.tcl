@@ -219,8 +219,9 @@ proc mean_arrival {pins} {
 
 # Delay buffers go at the head of the early side, one at a time, until the top's side
 # is within half a buffer of the tiles' side plus tile_clock_offset, or the difference
-# changes sign. The tiles' side takes one in front of each column buffer.
-proc tile_clock_balance {top_heads column_heads report} {
+# changes sign. The tiles' side takes one in front of each column buffer. On global-route
+# parasitics each pass routes its new buffers before the sides are read again.
+proc tile_clock_balance {top_heads column_heads report {parasitics placement}} {
   set insertion [view_insertion [lindex $::macro_libs 0] $::tile_clock_pin]
   set tile_pins [get_pins $::tile_pattern/$::tile_clock_pin]
   set top_pins [top_boundary_clocks]
@@ -229,7 +230,7 @@ proc tile_clock_balance {top_heads column_heads report} {
   set added 0
   set previous ""
   for {set pass 0} {$pass < 40} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     set tile_side [expr {[mean_arrival $tile_pins] + $insertion}]
     set top_side [mean_arrival $top_pins]
     set difference [expr {$top_side - $tile_side - $::tile_clock_offset}]
@@ -241,6 +242,9 @@ proc tile_clock_balance {top_heads column_heads report} {
     }
     set side [expr {$difference < 0 ? "top" : "tiles"}]
     set next {}
+    if {$parasitics eq "global_routing"} {
+      global_route -start_incremental
+    }
     foreach loads $heads($side) {
       set location [lmap value [[[ord::get_db_block] findITerm [get_full_name [lindex $loads 0]]] getAvgXY] {
         expr {$value}
@@ -259,8 +263,47 @@ proc tile_clock_balance {top_heads column_heads report} {
     }
     set heads($side) $next
     set previous $difference
+    if {$parasitics eq "global_routing"} {
+      legalize
+      global_route -end_incremental
+    }
   }
   if {abs($difference) > 2 * $::tile_clock_tolerance} {
     error "tile_clock: the sides are still [format %.1f $difference] ps from their offset after $added delay buffers"
+  }
+}
+
+# The balance is struck again on global-route parasitics, because the two sides' wires
+# differ from their placement estimates by different amounts: the routed top of commit
+# ff984fc read its registers 44 ps later against the tiles than the tree stage had, and
+# a tree of other leaves 24 ps later again. The heads are the tap's loads on the top's
+# side and the column buffers on the tiles' side, so any delay buffers of the tree stage
+# stay where they are.
+proc grt_after_route {} {
+  set block [ord::get_db_block]
+  set tap [$block findInst tile_clock_top_tap]
+  if {$tap eq "NULL"} {
+    error "tile_clock: no tile_clock_top_tap in the database"
+  }
+  set top_heads {}
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend top_heads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set column_heads {}
+  for {set index 0} {$index < 4} {incr index} {
+    lappend column_heads [get_pins tile_clock_column_$index/A]
+  }
+  # insert_buffer asks the detailed placer for a legal site, which must have its rows
+  # loaded in this session (without them it stopped on a division by zero).
+  legalize
+  set_case_analysis 0 [get_ports $::tile_clock_functional]
+  set report [open $::out/reports/7_tile_clock.txt w]
+  set failed [catch {tile_clock_balance $top_heads $column_heads $report global_routing} message]
+  close $report
+  unset_case_analysis [get_ports $::tile_clock_functional]
+  if {$failed} {
+    error $message
   }
 }
