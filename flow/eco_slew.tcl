@@ -44,15 +44,17 @@ foreach net [dict keys $late_loads] {
   }
   set micron [$block getDbUnitsPerMicron]
   set location [list [expr {$xs / [llength $pins] / $micron}] [expr {$ys / [llength $pins] / $micron}]]
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $pins] -location $location \
-    -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split
-  # The wire to reroute is the one from the old driver, now ending at the new buffer. Found
-  # from the buffer's input, since insert_buffer may rename the net that it splits.
-  set driver_net [[[$block findInst eco_slew_buffer_$split] findITerm A] getNet]
+  set inserted [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $pins] -location $location \
+    -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split]
+  # The wire to reroute is the one from the old driver, now ending at the new buffer. It is
+  # found from the buffer's input, since insert_buffer may rename the net that it splits
+  # and the buffer.
+  set buffer [$block findInst [get_full_name $inserted]]
+  set driver_net [[$buffer findITerm A] getNet]
   if {[$driver_net getWire] ne "NULL"} {
     odb::dbWire_destroy [$driver_net getWire]
   }
-  puts "eco: $net split, [llength $pins] late loads to eco_slew_buffer_$split"
+  puts "eco: $net split, [llength $pins] late loads to [$buffer getName]"
   incr split
 }
 
