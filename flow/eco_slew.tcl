@@ -22,6 +22,12 @@ foreach corner {slow fast} {
     if {![regexp {/} $name] || [llength [get_pins -quiet $name]] == 0} {
       continue
     }
+    # Only loads move behind the new buffer. A driver's own pin is reported too when its
+    # edge is slow, and as a load pin of insert_buffer it shorted the buffer's output to
+    # the driver (two drivers, an undriven buffer input) on the top.
+    if {[get_property [get_pins $name] direction] ne "input"} {
+      continue
+    }
     set net [get_full_name [get_nets -of_objects [get_pins $name]]]
     dict lappend late_loads $net $name
   }

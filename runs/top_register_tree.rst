@@ -79,3 +79,33 @@ share the tree stage's balance read the top's registers 20.4 ps before the tiles
 tolerance 12 ps) after one delay buffer. The share follows the placement: a new placement can
 split the sinks differently, so the flat timing's port-register balance and signoff's clock-pin
 slew stay the checks that judge it.
+
+Balance on global-route parasitics
+----------------------------------
+
+The whole top built with the share of 0.8 (commit 8a40d1d, build of its own on the release run's tile)
+read -105.0 ps of setup at SS after detailed routing, against -30.0 ps for the top of commit ff984fc at
+the same stage, and its global-route report showed why: the forward hops into the tiles led it, with their
+registers launching at 798.7 ps (``g_lane[1].fill_q[22]``) against 753.8 ps (``request[46]``) before,
+while the tiles' pins took clk at 400.4 ps against 378.0 ps: about 20 ps more between the sides. The tree stage had struck the balance at -20.4 ps
+on placement estimates; the same measure on global-route parasitics read +40.1 ps, so the two sides'
+wires differ from their estimates by about 60 ps between them, and by a different amount for each tree.
+
+The balance is therefore struck again in the global-route stage, before any repair
+(``grt_after_route`` in the top's clock script, report ``7_tile_clock.txt``), with each pass's delay
+buffers placed, legalized and routed incrementally before the sides are read again. On the top of
+commit d29caae (offset -10 ps, tolerance 12 ps)::
+
+   pass  0  top registers   747.9 ps  tiles   707.7 ps (pins 425.4 + view 282.3)  top - tiles   40.1 ps
+   pass  1  top registers   749.6 ps  tiles   738.1 ps (pins 455.7 + view 282.3)  top - tiles   11.6 ps
+   pass  2  top registers   770.2 ps  tiles   773.3 ps (pins 491.0 + view 282.3)  top - tiles   -3.1 ps
+
+Eight delay buffers went in front of the four column buffers. After global route and its repairs the
+stage read -47.5 ps of setup at SS (ff984fc: -77.6 ps), and after detailed routing -34.5 ps (-30.0 ps),
+which the routed ECOs then took to +28.4 ps on the flow's constraints.
+
+Two faults of the slew ECO came out on the way, because with the flow's constraints it split nets
+that it had not split before: it looked the split net up by its old name, which ``insert_buffer`` can
+change, and then the buffer by the name it had asked for, which ``insert_buffer`` can uniquify
+(``eco_slew_buffer_010438``). Both stopped the stage; the buffer is now taken from ``insert_buffer``'s
+answer.
