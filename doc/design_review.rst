@@ -31,7 +31,7 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        400 um hop takes about 215 ps at SS with repeaters every 100 um.
      - Top placement and global route with the tile's abstract, with the overflow and the slack of the
        spine paths recorded as a run. Passes: no overflow, at most 375 nets against 741 tracks (run record
-       Top placement and global route), and the routed top passes sign-off with +34.1 ps of setup at SS
+       Top placement and global route), and the routed top passes sign-off with +32.4 ps of setup at SS
        (run record Release run).
    * - R2
      - Core 5's fill is accepted at cycle 100 and core 5 flushes at cycle 110. Its walk, still in flight,
@@ -185,9 +185,11 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        about 80 ps before the tiles of pair 0, so the top's flow now repairs the hold of its shift
        outputs and own chains against 85 ps more.
      - ``make check-flat-timing`` at every mode and corner, and its case on an output budget that no
-       path meets (``check-flat-timing-fault``). On the rebuilt top, port paths pass in shift at every
-       corner (hold +62.2 ps at FF at worst) and in functional mode at SS and TT, and miss by 0.8 ps of
-       hold at FF on ``fill_data[68]`` (open).
+       path meets (``check-flat-timing-fault``). In the release run, port paths pass in shift at every
+       corner; in functional mode 12 paths miss setup at SS by up to 6.6 ps (``inv_data[60]``) and 9
+       miss hold at FF by up to 19.3 ps (``ring_in_data[6]``), because flat timing counts the budgets
+       from the register nearest the mean over all registers of both levels, and the top's intake and
+       ring input registers take their clocks far from it (open, run record Release run).
    * - R13
      - Ten ``lane_target`` registers of the top sat 54.7 ps from the mean arrival of the registers across
        the tile pins at SS (44.4 ps allowed), because a clock-leaf step after the tree moved them
@@ -197,18 +199,22 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        H-tree of equal branches, and delay buffers at the root balance the top's registers against the
        tiles' insertion delay from their views.
      - The own port-register balance (``port_skew``) at SS, TT and FF in flat timing, and ``signoff``'s
-       port skew at each level. The tiles' pins now arrive within 0.2 ps of each other on estimated
-       wires, but 14 ``lane_target`` registers read 70.2 ps from the mean at SS, on a leaf net that the
-       tree builder did not split (139.5 ps of clock-pin slew), and the routed tree reads the top's
-       registers 44 ps later against the tiles than the placed one (open).
+       port skew and clock-pin slew at each level. The tree builder clusters no net of fewer than 200
+       sinks, so the register tree's branches take at most 0.8 of a region's sinks, and no register
+       leaf spans 40 um; the balance between the sides is struck again on global-route parasitics,
+       where they read 60 ps apart from their estimates (run record Top register tree). In the release
+       run ``signoff`` passes at both levels (clock-pin slew 58.6 ps at TT), but flat timing puts the
+       top's port registers from 559.1 to 691.0 ps at SS against a mean of 626.9 ps, 170 of 1,939
+       outside the window, because each clock gate's branch moved by its own amount once routed
+       (open).
    * - R14
      - The shipped SDC sourced the sign-off tool's helper for its port budgets, and the top had no LEF
        or Liberty view.
      - medium
      - The hand-off SDC is written out by ``write_sdc`` for each level, mode and corner, and the top
        gets its own LEF and Liberty at SS, TT and FF.
-     - ``make handoff`` and ``check-handoff-sdc``: every port slack read back alone equals the
-       sign-off's within 0.001 ps, on the first release's databases. Not yet run on this release's.
+     - ``make handoff`` and ``check-handoff-sdc`` on the release run's databases (368 s): every port
+       slack read back alone, at every level, mode and corner, equals the sign-off's within 0.001 ps.
    * - R15
      - The plan gave the top as about 15,000 cells against 2,967 synthesized, and the intake queue as
        one register, with no reason for either.
@@ -221,9 +227,12 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        and the release run had no lock to compare.
      - low
      - One ``make signoff`` from a clean checkout of the release commit, with the lock beside it.
-     - Run record Release run: it ran as one command in 1 h 50 min with the lock compared, and the
-       tile passed, but the top's netlist could not be read (a net and a buffer of one name). The top
-       was rebuilt with the fix outside ``make signoff`` (open).
+     - Run record Release run: ``make signoff`` ran as one command from a clean clone of commit
+       b570d39 with the lock compared, in 2 h 11 min, and every step ran to its end (the summary file was
+       not written, because a command meant for another run stopped the recipe's shell). Both levels
+       give SIGNOFF PASS; flat timing's port-register balance and port paths fail (open). The first
+       such run, of commit 5841c60, could not read the top's netlist (run record Release run of
+       commit 5841c60).
    * - T5
      - The spine has 741 horizontal tracks in 11.88 um, fewer where the spine's cells use M2, and at
        least 465 nets must cross x = 69 um once the scan chains run along it.

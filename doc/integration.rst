@@ -265,18 +265,17 @@ the power of its own run.
      - 5.65 mW
    * - top, power virus
      - 1.6%
-     - 1.11% (7.75 mV)
-     - 1.08% (7.54 mV)
-     - 41.9 mW
+     - 1.09% (7.64 mV)
+     - 1.08% (7.56 mV)
+     - 41.6 mW
    * - top, shift
      - 1.6%
-     - 0.822% (5.75 mV)
-     - 0.583% (4.08 mV)
-     - 48.8 mW
+     - 0.820% (5.74 mV)
+     - 0.589% (4.12 mV)
+     - 48.6 mW
 
-The drops are those that ``signoff`` reports, in percent of its 0.7 V supply and in mV, for the tile of
-the release run and for the top rebuilt on it (run record Release run). The top's power includes its
-eight tiles. Its worst drops are at ``u_tile_7`` in shift (368.98, 114.04 um), because the last bump
+The drops are those that ``signoff`` reports, in percent of its 0.7 V supply and in mV, for both
+levels in the release run (run record Release run). The top's power includes its eight tiles. Its worst drops are at ``u_tile_7`` in shift (368.98, 114.04 um), because the last bump
 column is at x = 375 um and the die ends 41 um east of it, so tiles 6 and 7 are fed from one side.
 
 Clocks
@@ -318,11 +317,16 @@ then 50 um) runs from there to a buffer between the two clk pins of each column.
 the registers' tree, which is then fed from the west branch of the H-tree beside the first column, so
 that the top's registers share most of their clock path with the tiles. Delay buffers at the head of the
 earlier side then balance the top's registers on paths to and from the tiles against the tiles' pins
-plus the insertion delay of the tile's view, with the top's side 25 ps early (to within 12 ps). The early
-side favours the forward hops into the tiles, the spine's tightest paths, and stays well inside the
-44.4 ps that the balance across the tile pins allows. The balance is struck in functional mode and
-reported in ``build/tif_top/reports/6_tile_clock.txt``. The other clocks have the tree builder's own
-trees.
+plus the insertion delay of the tile's view, with the top's side 10 ps early (to within 12 ps), first at
+the tree stage on placement estimates and again after global route on its parasitics, where the two
+sides read 60 ps apart from their estimates. In the release run the second balance put eight delay
+buffers ahead of the column buffers and left the sides 3.1 ps apart. The balance is struck in
+functional mode and reported in ``build/tif_top/reports/6_tile_clock.txt`` and ``7_tile_clock.txt``.
+Each clock gate of the top drives a branch of the registers' tree of its own, and these branches are
+not balanced against each other: in flat timing of the release run the top's registers at the tile
+pins take clk from 559.1 to 691.0 ps at SS, the tiles' from 605.7 to 661.1 ps, and 170 registers lie
+outside the 44.4 ps window around their mean (open; ``signoff``'s port skew passes at each level).
+The other clocks have the tree builder's own trees.
 
 The insertion delay of every clock pin at each corner is in the Liberty views (``min_clock_tree_path``
 and ``max_clock_tree_path``). The top's own views, written by ``make handoff``, carry its ``clk`` insertion delay at each corner
@@ -658,14 +662,11 @@ the top's sign-off times them through the tile's view and as flat timing times t
 netlist. For the top, the setup and hold times at its inputs and the clock-to-output delays at its
 outputs in its view are compared with the same paths in flat timing (``make check-view-agreement``).
 The table gives the largest difference in slack over those paths, positive where the view reads more
-slack than flat timing. It was measured on the databases of the first release (tile 90 x 62.1 um),
-because the release run's own top netlist could not be read (run record Release run). Between
-registers through the tile pins the tile view is 3 to 33 ps optimistic, the ring hops between two
-tiles the most. The top view's outputs agree in setup within 3.5 ps. Its inputs are 20 to 34 ps
-optimistic in setup, and ``scan_in``, whose paths pass through the tile views inside the top's view,
-up to 72.3 ps, because ``write_timing_model`` leaves the 5% derates out of the setup and hold values
-it writes. Hold at the outputs is optimistic by up to 18 ps, since a clock-to-output arc carries only
-its latest delay.
+slack than flat timing, on the release run's databases (``make check-view-agreement``, 651 s). Between
+registers through the tile pins the tile view is up to 43.1 ps optimistic in setup and 20.2 ps in
+hold, the ring hops between two tiles the most. The top's view is most optimistic on ``scan_in``,
+whose paths pass through the tile views inside the top's view, because ``write_timing_model`` leaves
+the 5% derates out of the setup and hold values that it writes.
 
 .. list-table::
    :header-rows: 1
@@ -677,20 +678,20 @@ its latest delay.
      - Hold at FF
    * - tile
      - functional
-     - +31.4 ps (``u_tile_3`` ring_out)
-     - +18.5 ps (``u_tile_5`` ring_out)
+     - +43.1 ps (``u_tile_3`` ring_out)
+     - +20.2 ps (``u_tile_5`` ring_out)
    * - tile
      - shift
-     - +33.0 ps (``u_tile_1`` ring_out)
-     - +19.3 ps (``u_tile_0`` fill)
+     - +33.8 ps (``u_tile_1`` ring_out)
+     - +18.3 ps (``u_tile_0`` req)
    * - top
      - functional
-     - +66.6 ps (``scan_in``)
-     - +30.3 ps (``scan_in``)
+     - +74.7 ps (``scan_in``)
+     - +30.4 ps (``scan_in``)
    * - top
      - shift
-     - +72.3 ps (``scan_in``)
-     - +31.0 ps (``scan_in``)
+     - +76.6 ps (``scan_in``)
+     - +25.2 ps (``scan_in``)
 
 A positive figure is slack that the view shows and the layout does not have, so timing of the chip
 through that view is optimistic by as much on those paths.

@@ -55,8 +55,8 @@ added or removed to meet either estimate.
    * - ``tif_top``, own cells
      - 15,000
      - 2,967
-     - 9,068
-     - rebuilt top (run record Release run)
+     - 9,010
+     - release run
 
 The top's registers are the intake register (valid, 96 bits), the fill router's two lanes and its held
 lane, the forward spine (request, two fill lanes and each tile's lane select), the return spine (96 hits),

@@ -1,10 +1,18 @@
 Release run
 ===========
 
-``make signoff SIGNOFF_FLAGS=--record`` ran as one command on a clean clone of commit 5841c60, with an
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command on a clean clone of commit b570d39, with an
 empty build folder and the locked limits beside the checkout, so that ``signoff``'s lock check compared
 them. It rebuilt both levels from RTL to GDS, ran ``signoff`` at both levels with the power virus and the
-shift workload, and every own check, side by side where a step allowed it, in 6,617 s (1 h 50 min), from 19:12 to 21:02 UTC.
+shift workload, and every own check, side by side where a step allowed it, from 00:51 to 03:02 UTC (2 h 11 min).
+
+Nine minutes in, a command meant for another run (``pkill -f check-flat-timing``) matched the shell of
+``make signoff``'s own recipe, whose command line names every step, and stopped it. The make that it
+had started for the steps (``make -j 4 signoff-steps``) went on, and every step ran to its end from
+that one invocation, each with its result line; only the summary file and its total, which the stopped
+shell writes after the steps, were not written. The times below are the steps' own result lines. Other runs shared
+the machine for its first 50 minutes (a development top, its ECO and its ``signoff``), so the tile's
+steps took longer than they would alone.
 
 .. list-table::
    :header-rows: 1
@@ -15,160 +23,95 @@ shift workload, and every own check, side by side where a step allowed it, in 6,
      - Ended (UTC)
    * - ``build-tile``
      - pass
-     - 2,414 s
-     - 19:52
+     - 2,692 s
+     - 01:36
    * - ``build-top``
      - pass
-     - 2,788 s
-     - 20:38
+     - 3,490 s
+     - 02:34
    * - ``signoff-tile``
      - pass
-     - 890 s
-     - 20:07
+     - 1,074 s
+     - 01:54
    * - ``signoff-tile-shift``
      - pass
-     - 309 s
-     - 20:12
+     - 397 s
+     - 02:00
    * - ``signoff-top``
-     - FAIL
-     - 1,378 s
-     - 21:01
+     - pass
+     - 1,572 s
+     - 03:00
    * - ``signoff-top-shift``
-     - FAIL
-     - 37 s
-     - 21:02
+     - pass
+     - 132 s
+     - 03:02
    * - ``check-layout-tif_tile``
      - pass
-     - 8 s
-     - 19:52
+     - 10 s
+     - 01:36
    * - ``check-layout-tif_top``
      - pass
-     - 6 s
-     - 20:39
+     - 5 s
+     - 02:34
    * - ``check-flat-timing-final``
      - FAIL
-     - 211 s
-     - 20:42
+     - 1,714 s
+     - 03:02
    * - ``check-four-state-final``
-     - FAIL
-     - 9 s
-     - 20:39
+     - pass
+     - 67 s
+     - 02:35
    * - ``check-scan-shift-final``
-     - FAIL
-     - 35 s
-     - 20:39
+     - pass
+     - 340 s
+     - 02:41
 
-The tile was signed off. Its netlist after the ECO stages is the same file as the one of the
-development run whose figures were recorded before it, so the flow repeats exactly at its thread count.
+Tile
+----
 
-The top was built, but everything that reads its netlist failed::
+SIGNOFF PASS, 27 checks, with the figures of the tile of the release run of commit 5841c60: the
+flow's changes since then do not reach the tile, and its final netlist and its three Liberty views are
+the same files, byte for byte. Setup +16.7 ps at SS, hold +5.1 ps,
+power 4.26 mW and IR 0.273% at the power virus, 5.65 mW and 0.125% in shift, 57.0% of its core
+routed, 5,904.9 um2. ``signoff run signoff/tif_tile.toml --release`` on the same database afterwards:
+SIGNOFF PASS, 28 checks, the recorded figures included.
 
-   ERROR rtl          0 of 1 items passed, 3 s
-           error run: yosys exited with 1: .../layout/final.v:24505: ERROR: Cannot add cell `\tile_clock_branch_0'
-           because a signal with the same name was already created at .../layout/final.v:3722.7-3722.26!
-   FAIL four_state tif_top: iverilog exit 11
-   FAIL flat_timing func SS: not judged, 0 drivers unannotated, 11 partially annotated
+Top
+---
 
-The tiles' clock tree script named each net after the buffer that drives it, and a Verilog module may
-not declare a net and an instance of one name. ``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``,
-``ir`` and ``gatesim`` could not read the netlist, the 11 nets had no parasitics, and the four-state,
-scan shift and flat timing checks stopped, each as a failure. The layout checks, LVS, routing, the
-bench and the constraint checks passed. Two failures do not come from the names::
+SIGNOFF PASS, 29 checks, goals included. Setup +32.4 ps at SS, hold +21.3 ps (shift, FF; +21.9 ps
+in functional mode at FF), clock-pin slew 58.6 ps at TT against 60 ps, power 41.6 mW and IR 1.09% at
+the power virus with every tile's power, 48.6 mW and 0.820% in shift, 9,010 placed cells
+(1,166.6 um2), DRC and LVS passing, mutants 28 of 30 and 18 of 20. The shift hold on ``scan_in`` of
+pair 1 (-30.1 ps at FF in the top rebuilt at ff984fc) and the ``lane_target`` clock-pin slew
+(139.5 ps) are met: the routed ECO repairs hold on the flow's constraints of both modes, and the
+register tree's leaves stay within 40 um (run record Top register tree).
 
-   fail hold/shift/TT: -0.012719 ns (at least 0), scan_in[25] to u_tile_2/scan_in[1]; 1 of 3089 endpoints miss
-   fail hold/shift/FF: -0.030118 ns (at least 0), scan_in[25] to u_tile_2/scan_in[1]; 3 of 3089 endpoints miss
-   fail slew/func/TT: 139.46 ps (at most 60), u_forward_spine.lane_target[12]_reg/CLK; 16 of 854 pins over
+``make handoff`` on the run's databases (368 s) wrote every view of both levels, and each hand-off SDC,
+read back alone, gives the sign-off's port slacks within 0.001 ps at every level, mode and corner.
+``signoff run signoff/tif_top.toml --release`` on the same database afterwards: SIGNOFF PASS, 30
+checks, the recorded figures included. ``make check-view-agreement`` on the same databases (651 s)
+gives the tile view up to 43.1 ps and the top view up to 76.6 ps (on ``scan_in``) more setup slack than
+flat timing (Integration notes, Liberty views against flat timing).
 
-The scan hold buffers of pair 1 are sized on estimated wires at the tree stage, and routing took up to
-30 ps from them. The sixteen ``lane_target`` registers sit along the spine from x = 108 to 177 um on one
-leaf net of the registers' tree, driven from x = 92 um, which the tree builder's clusters did not split.
+Own checks
+----------
 
-Commit ff984fc names the nets apart from their buffers and repairs hold on the routed top to 10 ps in
-its ECO stage. The top was then built again from that commit on the release run's tile, in a build
-folder of its own, and signed off. That run is not a ``make signoff`` from a clean checkout.
+The layout checks of both levels, the four-state simulations and the scan shift through all 99 chains
+pass on the final netlists. Flat timing of both netlists with each level's SPEF passes between
+registers at every corner of both modes, and fails two items in functional mode::
 
-Rebuilt top
------------
+   FAIL port_paths func SS: setup WNS -6.6 ps at inv_data[60] (12 of 559 paths violated, 554 of 560 ports); hold WNS 77.4 ps at ring_in_data[6] (0 of 557 paths violated, 552 of 560 ports)
+   FAIL port_skew func SS: clk 1939 registers mean 626.9 ps max 691.0 ps, worst u_forward_spine.request[74]_reg -67.7 ps of 44.4 (170 outside); ring_clk 363 registers mean 414.9 ps max 464.2 ps, worst u_ring_output.data_out[6]_reg 49.4 ps of 200.0 (0 outside)
+   FAIL port_paths func TT: setup WNS 139.5 ps at inv_data[19] (0 of 559 paths violated, 554 of 560 ports); hold WNS -1.9 ps at ring_in_data[6] (1 of 557 paths violated, 552 of 560 ports)
+   FAIL port_skew func TT: clk 1939 registers mean 489.9 ps max 556.7 ps, worst u_return_spine.return_hits[2]_reg 66.8 ps of 44.4 (31 outside); ring_clk 363 registers mean 327.2 ps max 374.2 ps, worst u_ring_output.data_out[6]_reg 47.0 ps of 200.0 (0 outside)
+   FAIL port_paths func FF: setup WNS 223.0 ps at inv_data[60] (0 of 559 paths violated, 554 of 560 ports); hold WNS -19.3 ps at ring_in_data[6] (9 of 557 paths violated, 552 of 560 ports)
+   FAIL port_skew func FF: clk 1939 registers mean 412.2 ps max 481.7 ps, worst u_return_spine.return_hits[2]_reg 69.4 ps of 44.4 (46 outside); ring_clk 363 registers mean 277.2 ps max 322.3 ps, worst u_ring_output.data_out[6]_reg 45.1 ps of 200.0 (0 outside)
 
-The top was rebuilt at commit ff984fc from synthesis on the release run's tile views and GDS (build
-folder of its own, 8 threads a stage), then signed off with ``--record`` and put through every own
-check, with the release run's tile and its sign-off reports beside it::
-
-   SIGNOFF FAIL tif_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
-   fail hold/shift/TT: -0.012719 ns (at least 0), scan_in[25] to u_tile_2/scan_in[1]; 1 of 3089 endpoints miss
-   fail hold/shift/FF: -0.030118 ns (at least 0), scan_in[25] to u_tile_2/scan_in[1]; 3 of 3089 endpoints miss
-   fail slew/func/TT: 139.46 ps (at most 60), u_forward_spine.lane_target[12]_reg/CLK; 16 of 854 pins over
-
-The new names removed every netlist failure of the release run. The routed ECO's hold repair reads the
-functional constraints only, so it did not reach the shift-mode misses, and the clock-pin slew is
-unchanged because the tree is.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Tile (release run)
-     - Top (rebuilt)
-   * - setup slack, func, SS
-     - +16.7 ps
-     - +29.5 ps
-   * - hold slack, worst of both modes and corners
-     - +5.1 ps (FF)
-     - -30.1 ps (shift, FF)
-   * - power, power virus (top with its tiles)
-     - 4.26 mW
-     - 41.9 mW
-   * - static IR drop, power virus
-     - 0.273% (limit 0.8%)
-     - 1.11% (limit 1.6%)
-   * - power and IR drop, shift
-     - 5.65 mW, 0.125%
-     - 48.8 mW, 0.822% (at ``u_tile_7``)
-   * - die area (goal)
-     - 5,904.9 um2 (5,950)
-     - 62,424 um2 (64,000)
-   * - cell area, wire length
-     - 3,151.5 um2, 194,618 um
-     - 1,213.6 um2, 252,570 um
-   * - DRC, LVS
-     - pass, pass
-     - pass, pass
-   * - mutants, all and control
-     - 30/30 and 19/20 (29/30 and 17/20 by the top's bench alone)
-     - 28/30 and 18/20
-   * - sign-off time
-     - 890 s (4 threads, beside the top's build)
-     - about 19 minutes (8 threads)
-
-Own checks on the final databases:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - layout, tile
-     - pass: 57.0% of 5,571 um2, all 211 pins on the spine edge in order, 12 chains of 274 to 275
-   * - layout, top
-     - pass: all 562 ports on the west edge in order, no cell or row in the edge strips, channels 10.008
-       and 11.88 um, 3 chains of 284 to 285 (274 to 285 over both levels, 3.9%)
-   * - four-state, both netlists
-     - pass (``inv_ready`` rose 23 clk edges after ``rst_n``)
-   * - scan shift
-     - pass: 12 chains of the tile, all 99 of the top (239 s)
-   * - flat timing, functional
-     - setup and hold between registers pass at SS, TT and FF (setup +16.7 ps at SS, hold +12.8 ps
-       at SS and +11.2 ps at TT). Port paths pass at SS and TT and miss by 0.8 ps of hold at FF on
-       ``fill_data[68]``. The balance across the tile pins fails at every corner on 14
-       ``lane_target`` registers, 70.2 ps from the mean at SS against 44.4 ps.
-   * - flat timing, shift
-     - pass at SS, TT and FF: between registers (hold +5.1 ps at FF), port paths (hold +62.2 ps
-       at FF at worst, where ``ring_out_frame`` had read -10.3 ps) and the balance of every scan
-       phase
-
-On global-route parasitics the top's registers read 44.1 ps later against the tiles' pins plus their
-view's insertion delay than the tree stage's estimate had them (-14.4 ps), and the tiles' eight pins
-spread over 37 ps instead of 0.2 ps. The balance was struck on estimated wires, so it has to be struck
-again after global route, with the tiles' tree on fixed layers. The ``lane_target`` registers are the
-latest because their leaf net runs 85 um along the spine.
-
+The top's registers at the tile pins take clk from 559.1 to 691.0 ps at SS, against 605.7 to 661.1 ps
+for the tiles' and a mean of 626.9 ps over both: each clock gate's branch of the top's register tree
+moved by its own amount from its estimate once routed (run record Top register tree). The port paths
+that miss are those whose budgets flat timing counts from the register nearest the mean over all
+registers of both levels (687.2 ps at SS for clk), far from the top's intake registers (534.9 ps) and,
+for ``ring_clk`` at FF, from its ring input registers (98.6 ps later). The top's own sign-off, which
+counts them from its own registers, passes them. Both items stay open in ``signoff/pending``.

@@ -236,7 +236,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,151.5
-     - release.rst
+     - release_5841c60.rst
    * - release run, signoff (netlist unreadable)
      - top
      - 11_eco
@@ -246,7 +246,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      -
      - 1,213.6
-     - release.rst
+     - release_5841c60.rst
    * - rebuilt top at ff984fc on the release run's tile, signoff
      - top
      - 11_eco
@@ -256,4 +256,54 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,213.6
+     - release_5841c60.rst
+   * - tree stage alone, seven register-tree settings
+     - top
+     - 6_cts
+     - +37.1 (share 0.8)
+     -
+     -
+     -
+     -
+     -
+     - top_register_tree.rst
+   * - top at branch share 0.8, balance on estimates (8a40d1d)
+     - top
+     - 9_final
+     - -105.0
+     - -179.6
+     - -22.1
+     - 0
+     - 0
+     - 1,222.6
+     - top_register_tree.rst
+   * - top with the balance on global-route parasitics (b570d39), signoff
+     - top
+     - 11_eco
+     - +32.4
+     - 0
+     - +21.3
+     - 0
+     - 0
+     - 1,166.6
+     - top_register_tree.rst
+   * - release run, make signoff from a clean clone of b570d39 (SIGNOFF PASS)
+     - tile
+     - 11_eco
+     - +16.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,151.5
+     - release.rst
+   * - release run, make signoff from a clean clone of b570d39 (SIGNOFF PASS; flat balance and port paths fail)
+     - top
+     - 11_eco
+     - +32.4
+     - 0
+     - +21.3
+     - 0
+     - 0
+     - 1,166.6
      - release.rst

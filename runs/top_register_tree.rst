@@ -109,3 +109,55 @@ that it had not split before: it looked the split net up by its old name, which 
 change, and then the buffer by the name it had asked for, which ``insert_buffer`` can uniquify
 (``eco_slew_buffer_010438``). Both stopped the stage; the buffer is now taken from ``insert_buffer``'s
 answer.
+
+The whole top
+-------------
+
+The top of commit b570d39, built on the release run's tile in a build folder of its own with four
+threads, passed every ``signoff`` check at its level but the comparison with the recorded figures
+(which had moved): setup +32.4 ps at SS, hold +21.3 ps (shift, FF), clock-pin slew 58.6 ps at TT
+against 60 ps, IR 1.09%, 9,010 placed cells. The shift hold on ``scan_in`` of pair 1 and the
+``lane_target`` clock-pin slew are met.
+
+Flat timing with the tile's netlist, though, reads the top's port registers far apart at SS. The
+groups below come from a copy of the flat timing script that prints every port register of the top
+(func, SS), run on the same top one ECO earlier (commit 9284857, whose clock tree is the same), against
+the placement estimates of the tree stage; the release run's flat timing gives the same spread
+(559.1 to 691.0 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock branch
+     - Estimated at the tree stage (ps)
+     - Routed, flat timing (ps)
+   * - ``u_forward_spine.request`` (86)
+     - ``request_clk``
+     - 569.4 to 574.8
+     - 559.2 to 567.1
+   * - ``u_forward_spine.g_lane[1].fill_q`` (61)
+     - ``g_lane[1].lane_clk``
+     - 568.8 to 575.3
+     - 573.6 to 580.8
+   * - ``u_forward_spine.g_lane[0].fill_q`` (61)
+     - ``g_lane[0].lane_clk``
+     - 582.7 to 588.3
+     - 603.0 to 608.5
+   * - ``u_forward_spine.lane_target`` (16)
+     - ungated
+     - 565.2 to 572.7
+     - 604.4 to 613.9
+   * - ``u_return_spine.return_hits`` (96)
+     - ``hits_clk``
+     - 575.6 to 590.3
+     - 652.9 to 691.1
+
+The tiles' registers at their pins read 605.8 to 661.2 ps (their columns 28 ps apart), and the mean
+over both levels is 627.0 ps, so 170 registers lie outside the 44.4 ps window at SS (46 at FF, 31 at
+TT). Each clock gate's branch is a tree of its own below the gate, and each moved by its own amount
+once routed: the return hits, whose 96 registers run 190 um along the spine, by about +80 ps, the
+requests by -10 ps. The balance struck on global-route parasitics sets only the mean of the top's
+port registers against the tiles, not the branches against each other. That is the open cause; the
+fix in view is to strike the balance for each clock gate's branch on global-route parasitics, with
+delay buffers ahead of the early gates.

@@ -10,47 +10,50 @@ SystemVerilog to GDS with the project's own Yosys and OpenROAD Tcl flow driven b
 
 ![routed top level, eight tiles around the spine](runs/tif_top_routed.png)
 
-The design is **not signed off**. In the release run (`make signoff` as one command from a clean clone
-of commit 5841c60, 1 h 50 min) the tile gave SIGNOFF PASS, but the top's netlist could not be read,
-because the script that builds the tiles' clock tree gave nets and their buffers one name. The fix
-(commit ff984fc) was signed off on a top rebuilt from it on the release run's tile, which is not a clean
-`make signoff`. That top fails two items of `signoff`: hold in shift mode on three scan inputs of tile
-pair 1 (-30.1 ps at FF) and the clock-pin slew of sixteen `lane_target` registers (139.5 ps at TT
-against 60 ps). The project's flat timing fails the balance across the tile pins on fourteen of the same
-registers (70.2 ps from the mean at SS against 44.4 ps) and one port path by 0.8 ps of hold at FF. Every
-open item stands with its figure in `signoff/pending`, and the runs are recorded in `runs/release.rst`.
+Release 1.0 is the commit that carries this README, whose design and flow are those of commit b570d39
+(the commits after it add run records, documents and the recorded sign-off figures). The design is
+**not signed off** in full. In the release run (`make signoff` as one command from a clean clone of
+commit b570d39, 2 h 11 min) `signoff` gives SIGNOFF PASS at both levels, die-area goals included, in
+both modes, and the layout, scan shift and four-state checks pass. Two of the project's own checks
+fail, both in flat timing of the whole design: the balance across the tile pins (the top's port
+registers spread from 559.1 to 691.0 ps at SS against a mean of 626.9 ps, 170 of 1,939 registers
+outside the 44.4 ps window), and functional port paths (12 miss setup at SS by up to 6.6 ps on
+`inv_data[60]`, 9 miss hold at FF by up to 19.3 ps on `ring_in_data[6]`). Both stand with their
+figures and causes in `signoff/pending`. `signoff run --release` on the run's databases gives SIGNOFF
+PASS at both levels (tile 28 checks, top 30, the recorded figures included), since these two checks
+are the project's own. The run is recorded in `runs/release.rst`: every step ran to its end, but a
+command meant for another run stopped the recipe's shell, so its summary file was not written.
 
 ## Targets and results
 
-Tile figures come from the release run (commit 5841c60, run record Release run). Top figures come from
-the top rebuilt at commit ff984fc on that run's tile, in a build folder of its own, with its own
-`signoff` runs and own checks; flat timing reads that top with the release run's tile.
+All figures come from the release run (commit b570d39, run record Release run). Flat timing reads
+both levels' netlists and SPEF together.
 
 | target | required | tile | top |
 |---|---|---|---|
-| clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +16.7 ps | +29.5 ps; flat +16.7 ps |
-| hold, both modes, SS, TT and FF | 10 ps uncertainty | +5.1 ps (FF) | -30.1 ps in shift at FF on 3 scan inputs of pair 1 (open); flat between registers passes at every functional corner |
+| clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +16.7 ps | +32.4 ps; flat -6.6 ps on 12 port paths (open); flat passes between registers |
+| hold, both modes, SS, TT and FF | 10 ps uncertainty | +5.1 ps (FF) | +21.3 ps (shift, FF); flat -19.3 ps at FF on 9 port paths (open) |
 | ring_clk; scan_clk in four phases | 4 ns; 5 ns | met | met |
-| port budgets | 400 / 355 / 445 ps, ring 1.8 ns, scan 2.5 ns | sdc check passes | sdc check passes; flat port paths pass in shift at every corner and in functional mode at SS and TT, -0.8 ps of hold at FF on fill_data[68] (open) |
+| port budgets | 400 / 355 / 445 ps, ring 1.8 ns, scan 2.5 ns | sdc check passes | sdc check passes; flat port paths pass in shift at every corner, fail in functional mode (above) |
 | slew, capacitance, fanout | Liberty limits | met | met |
-| clock-pin slew at TT | 60 ps | met | 139.5 ps on 16 `lane_target` registers (open) |
-| balance across the tile pins | 5% of the period (44.4 ps) | | flat: 70.2 ps at SS on 14 `lane_target` registers (open) |
+| clock-pin slew at TT | 60 ps | met | 58.6 ps |
+| balance across the tile pins | 5% of the period (44.4 ps) | | `signoff` port skew passes; flat: 67.7 ps at SS, 170 registers outside (open) |
 | latency, request to core set | at most 10 cycles | 9 cycles | 9 cycles |
 | throughput | 1 invalidation and 2 fills a cycle | 1000 and 2000 per 1000 cycles | same |
 | compare of one entry | within 2 cycles | 2 cycles (cycles 4 and 5) | |
-| SLVT share | at most 25% | 108 of 25,357 cells (0.4%) | 70 of 9,068 (0.8%) |
+| SLVT share | at most 25% | 108 of 25,357 cells (0.4%) | 37 of 9,010 cells (0.4%) |
 | utilization | 58% routed | 57.0% (3,176 of 5,571 um2) | |
 | die area | tile 5,950 um2, top 64,000 um2 | 5,904.9 um2 (90 x 65.61 um) | 62,424 um2 (416.16 x 150 um) |
 | channels between tiles | at most 12 um | | 10.008 um columns, 11.88 um spine |
 | pins | wide interfaces on the spine edge and the west edge | all 211 on the spine edge, in order | all 562 on the west edge, in order |
 | layers | tile M1 to M5, M6 grid; top to M7, M8 and M9 power | met | met |
-| static IR drop, power virus | 0.8% tile, 1.6% top (3% in all at 1.25 times) | 0.273% (4.26 mW) | 1.11% (41.9 mW with the tiles) |
-| static IR drop, shift | same | 0.125% (5.65 mW) | 0.822% (48.8 mW with the tiles) |
+| static IR drop, power virus | 0.8% tile, 1.6% top (3% in all at 1.25 times) | 0.273% (4.26 mW) | 1.09% (41.6 mW with the tiles) |
+| static IR drop, shift | same | 0.125% (5.65 mW) | 0.820% (48.6 mW with the tiles) |
 | scan chains | at most 400 flops, within 5% | 12 chains of 274 to 275 | 3 chains of 284 to 285; 274 to 285 over both (3.9%) |
-| cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,357 placed | 2,967 synthesized, 9,068 placed; 211,924 placed in all |
+| cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,357 placed | 2,967 synthesized, 9,010 placed |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
-| scan shift and four-state, final netlists | every chain; no control output unknown | pass, pass | pass (99 chains), pass |
-| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 29/30 and 17/20 by the top's bench (30/30 and 19/20 with the tile's own) | pass, 100%, 28/30 and 18/20 |
+| scan shift and four-state, final netlists | every chain; no control output unknown | pass (12 chains), pass | pass (99 chains), pass |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 30/30 and 19/20 with the tile's own bench | pass, 100%, 28/30 and 18/20 |
 
 
 ## RTL freeze
@@ -69,7 +72,7 @@ It runs the reference model's directed cases, `signoff run --only lock,design,be
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
 and its failing case, the four-state reset simulations and the tile bench's failing case. A clean clone
-passed all eleven steps in 938 s at commit 411c32d (and in 874 s at 5841c60, the release run's commit).
+passed all eleven steps in 911 s at commit b570d39, the release run's commit, with an empty HOME.
 
 | target | what it does |
 |---|---|
@@ -81,12 +84,11 @@ passed all eleven steps in 938 s at commit 411c32d (and in 874 s at 5841c60, the
 | `make handoff` | hand-off views of both levels in build/handoff, with `check-handoff-sdc` (and its fault case) |
 | `make model` | the Murphi protocol models (outside CI, 538 s at commit 0cc4185) |
 
-In the release run the steps of `make signoff` took: the tile to GDS and views 2,414 s, the top
-2,788 s (started after the tile), `signoff-tile` 890 s and `signoff-tile-shift` 309 s beside the top's
-build, `signoff-top` 1,378 s, `signoff-top-shift` 37 s, flat timing 211 s, the four-state and scan shift
-simulations 9 s and 35 s and the layout checks under 10 s each, 6,617 s in all (1 h 50 min). The top's
-steps ended early on the unreadable netlist, so a passing run takes longer (the top's sign-off alone
-took about 19 minutes at 8 threads on the rebuilt top, and flat timing about 20 minutes).
+In the release run the steps of `make signoff` took: the tile to GDS and views 2,692 s, the top
+3,490 s (started after the tile), `signoff-tile` 1,074 s and `signoff-tile-shift` 397 s beside the
+top's build, `signoff-top` 1,572 s, `signoff-top-shift` 132 s, flat timing 1,714 s (six sessions, two
+at a time), the four-state and scan shift simulations 67 s and 340 s and the layout checks 10 s and
+5 s, from 00:51 to 03:02 UTC (2 h 11 min). `make handoff` then took 368 s on its databases.
 
 `build/` is a link to a folder under /var/cache on the development machines and a plain folder in CI.
 Every stage is keyed on a hash of its inputs' contents and runs with a pinned thread count.
@@ -107,16 +109,19 @@ Run records and layout pictures are in `runs/`, with the table of runs in `runs/
 
 ## Known weaknesses
 
-- The release run's own top did not pass: the tiles' clock tree script gave nets and their buffers one
-  name, which no netlist reader accepts (run record Release run). The fix (commit ff984fc) was
-  signed off only on a top rebuilt from it in a build folder of its own, not in a `make signoff` from a
-  clean checkout.
-- The balance of the top's clk tree is struck on estimated wires at the tree stage. On global-route
-  parasitics the top's registers read 44 ps later against the tiles than they did there (placed,
-  -14.4 ps), and the tiles' eight pins spread over 37 ps instead of 0.2 ps, so the routed tree is not
-  the one that was balanced. The balance is to be struck again on global-route parasitics, with the tiles' tree routed on fixed layers.
-- Sixteen `lane_target` registers along the spine share one leaf net of the registers' tree, which the
-  tree builder's clusters did not split, and their clock pins see up to 139.5 ps at TT against 60 ps.
+- Each clock gate of the top has a branch of the register tree of its own, and the branches are not
+  balanced against each other once routed: the return hits' registers take clk about 80 ps later and
+  the requests' 10 ps earlier than the tree stage estimated. The balance on global-route parasitics
+  sets only the mean of the top's port registers against the tiles, so flat timing finds 170 port
+  registers outside the 44.4 ps window at SS (run record Top register tree). The tiles' four columns
+  also take clk up to 28 ps apart.
+- The tree builder clusters no net of fewer than 200 sinks, and the top's register net has 199, so its
+  leaves come from the H-tree's branches alone, at a branch share of 0.8 chosen from seven tree-stage
+  runs. A new placement may split the sinks differently; signoff's clock-pin slew (58.6 ps against
+  60 ps at TT) is the check that judges it.
+- Flat timing counts the port budgets from the register nearest the mean arrival over both levels, and
+  the top alone from its own registers, so the two disagree by up to 152 ps on the reference, and 21
+  functional port paths pass in the top's sign-off but miss in flat timing.
 - The top's shift-mode power counts each tile at the power of the tile's own shift run, written into
   `signoff/tif_top_shift.toml` by `scripts/shift_power_config.py`, because `signoff` adds only a whole
   run's power. Its IR figure is an estimate in that sense.
