@@ -161,3 +161,44 @@ requests by -10 ps. The balance struck on global-route parasitics sets only the 
 port registers against the tiles, not the branches against each other. That is the open cause; the
 fix in view is to strike the balance for each clock gate's branch on global-route parasitics, with
 delay buffers ahead of the early gates.
+
+Does global route see the branches apart?
+-----------------------------------------
+
+To know whether the branches can be balanced in the global-route stage, the release run's top after
+its tree stage (``6_cts.odb``, before the second balance) was routed globally in a session of its own
+and the same register groups read on both parasitics (slow corner, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Placement estimates, mean (ps)
+     - Global-route parasitics, mean (ps)
+     - Routed, flat timing (ps)
+   * - ``request``
+     - 572.9
+     - 673.7
+     - 559.2 to 567.1
+   * - ``g_lane[1].fill_q``
+     - 572.0
+     - 675.5
+     - 573.6 to 580.8
+   * - ``g_lane[0].fill_q``
+     - 586.4
+     - 692.3
+     - 603.0 to 608.5
+   * - ``lane_target``
+     - 569.9
+     - 696.2
+     - 604.4 to 613.9
+   * - ``return_hits``
+     - 584.3
+     - 766.9
+     - 652.9 to 691.1
+
+Global route reads every branch about 100 ps later than the routed extraction does, but it orders
+them as the routed top does and spreads them almost as far: the return hits 93 ps after the requests
+(103 ps routed), where the placement estimates put them 11 ps apart. A balance of each clock gate's
+branch on global-route parasitics, with delay buffers ahead of the early gates, therefore has the
+information that it needs. It has not been written or run.
