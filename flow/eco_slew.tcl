@@ -37,6 +37,14 @@ set_routing_stack
 remove_fillers
 global_route -start_incremental
 
+# A level's clock script may balance its trees again on the routed wires.
+if {$cts_script ne ""} {
+  source $cts_script
+  if {[llength [info procs eco_clock_balance]]} {
+    eco_clock_balance $out/reports/11_clock_balance.txt
+  }
+}
+
 set split 0
 foreach net [dict keys $late_loads] {
   set pins [lsort -unique [dict get $late_loads $net]]

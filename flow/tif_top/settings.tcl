@@ -117,6 +117,20 @@ set tile_clock_tolerance 12.0
 # either side of its own mean, and the tiles' columns over 27 ps, so the offset stays small.
 set tile_clock_offset -10.0
 set tile_clock_functional {test_mode scan_en}
+
+# The routed ECO sets a floor under every register of the top and every tile of each clock,
+# below the top's latest register (run record Top register tree). The flat port-register
+# window is 44.4 ps either side of the mean, and the tiles' 1,616 port registers, 27 ps apart
+# within a tile, set that mean: with the tiles' latest register at most 18 ps before the top's
+# latest, the mean lies 18 to 32 ps before it, so the top's registers may start 62 ps before
+# it and keep 14 ps inside the window on each side. The top's other registers need only come
+# near the flat timing's reference for the port budgets, the registers' mean over both levels.
+# The step is a BUFx4 with a short wire at SS.
+set clock_balance_clocks {clk ring_clk}
+set clock_balance_top_spread 62.0
+set clock_balance_other_spread 80.0
+set clock_balance_tile_lead 18.0
+set clock_balance_step 20.0
 set setup_margin 0
 set cts_setup_margin 50
 set grt_setup_margin 50

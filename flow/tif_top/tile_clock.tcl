@@ -307,3 +307,211 @@ proc grt_after_route {} {
     error $message
   }
 }
+
+# Balance of the routed top
+# The trees are balanced on estimated wires, and each clock gate's branch then moves by its
+# own amount once routed: in the routed top of commit b570d39 the requests took clk at 559 to
+# 567 ps at SS, the returning hits at 653 to 691 ps and the tiles' columns 28 ps apart. On the
+# routed database, with extracted wires, every register of the top and every tile's clock pin
+# is given a floor below the top's latest register of its clock, and delay buffers go ahead
+# of the highest cell inputs whose registers are all below their floors.
+
+# the input through which a cell passes its clock
+proc clock_input {inst} {
+  foreach name {CLK A1 A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# clock inputs from a sink up to the clock port, the sink first
+proc clock_ancestors {iterm} {
+  set chain [list $iterm]
+  while {[llength $chain] < 60} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return $chain
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      error "clock balance: [$net getName] has no driver"
+    }
+    set iterm [clock_input [$driver getInst]]
+    if {$iterm eq ""} {
+      error "clock balance: [[$driver getInst] getName] passes no clock"
+    }
+    lappend chain $iterm
+  }
+  error "clock balance: no clock port above [iterm_name [lindex $chain 0]]"
+}
+
+# Sinks with their floors (ps): the top's flip-flops of the clock, with those on the tile
+# pins' paths held closer to the latest, and the tiles' pins, for which the view's latest
+# insertion stands for the registers inside.
+proc clock_floors {clock} {
+  set boundary {}
+  foreach pin [top_boundary_clocks] {
+    dict set boundary [get_full_name $pin] $::clock_balance_top_spread
+  }
+  set latest ""
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match $::tile_pattern/* $name]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set spread $::clock_balance_other_spread
+    if {[dict exists $boundary $name]} {
+      set spread [dict get $boundary $name]
+    }
+    lappend registers [list [sta::sta_to_db_pin $pin] $arrival $spread]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    error "clock balance: no register of the top on $clock"
+  }
+  set insertion [view_insertion [lindex $::macro_libs 0] $clock]
+  set floors {}
+  foreach register $registers {
+    lassign $register iterm arrival spread
+    lappend floors [list $iterm $arrival [expr {$latest - $spread}]]
+  }
+  foreach pin [get_pins $::tile_pattern/$clock] {
+    set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    lappend floors [list [sta::sta_to_db_pin $pin] $arrival [expr {$latest - $::clock_balance_tile_lead}]]
+  }
+  return [list $latest $floors]
+}
+
+# Each sink's shortfall is its floor less its arrival. A cell input may be delayed by the
+# least shortfall of the sinks below it, less what the inputs above it already add, in whole
+# buffers, so the chains go as high in the tree as they can and the rest is made up below.
+proc clock_balance_plan {floors} {
+  set shortfall [dict create]
+  set chains {}
+  foreach floor $floors {
+    lassign $floor sink arrival target
+    set missing [expr {$target - $arrival}]
+    set chain [lreverse [clock_ancestors $sink]]
+    lappend chains $chain
+    foreach iterm $chain {
+      set name [iterm_name $iterm]
+      if {![dict exists $shortfall $name] || $missing < [dict get $shortfall $name]} {
+        dict set shortfall $name $missing
+      }
+    }
+  }
+  set plan [dict create]
+  foreach chain $chains {
+    set above 0.0
+    foreach iterm $chain {
+      set name [iterm_name $iterm]
+      set buffers [expr {int(floor(([dict get $shortfall $name] - $above) / $::clock_balance_step + 0.25))}]
+      if {$buffers > 0} {
+        dict set plan $name [list $iterm $buffers [expr {[dict get $shortfall $name] - $above}]]
+        set above [expr {$above + $buffers * $::clock_balance_step}]
+      }
+    }
+  }
+  return $plan
+}
+
+proc clock_balance_insert {plan report first} {
+  set block [ord::get_db_block]
+  set added $first
+  dict for {name entry} $plan {
+    lassign $entry iterm buffers shortfall
+    # A buffer for a tile's pin goes beside the pin's driver, since one legalized at the pin
+    # left the tile's neighbouring pins without an access point for the detailed router.
+    set place $iterm
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set place $other
+        }
+      }
+    }
+    lassign [$place getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set load [get_pins $name]
+    for {set count 0} {$count < $buffers} {incr count} {
+      set inserted [insert_buffer -load_pins $load -buffer_cell $::tile_clock_delay_buffer \
+        -buffer_name clock_balance_delay_$added -net_name clock_balance_net_$added -location $location]
+      set buffer [$block findInst [get_full_name $inserted]]
+      foreach pin [$buffer getITerms] {
+        if {[$pin getNet] ne "NULL"} {
+          [$pin getNet] setSigType CLOCK
+        }
+      }
+      # the old wire ends where the load was, so the driver's net is routed again
+      set driver_net [[$buffer findITerm A] getNet]
+      if {[$driver_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$driver_net getWire]
+      }
+      set load [get_pins [get_full_name $inserted]/A]
+      incr added
+    }
+    puts $report [format "  %-60s %5.1f ps short, %d delay buffers" $name $shortfall $buffers]
+  }
+  return [expr {$added - $first}]
+}
+
+proc clock_balance_summary {clock floors report} {
+  set groups [dict create]
+  foreach floor $floors {
+    lassign $floor iterm arrival target
+    set name [[$iterm getInst] getName]
+    regsub -all {\\?\[[0-9]+\\?\]} $name {} group
+    dict lappend groups $group [list $arrival [expr {$target - $arrival}]]
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set rows [dict get $groups $group]
+    set arrivals [lmap row $rows {lindex $row 0}]
+    set worst [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
+    puts $report [format "  %-8s %-50s %4d  %7.1f %7.1f  short %6.1f" $clock $group [llength $rows] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $worst]
+  }
+}
+
+# The balance is struck in functional mode on the routed wires of the session's SPEF, in one
+# pass. A net that takes a new buffer loses its extracted wire until it is routed again, so
+# arrivals read after an insertion are early by that wire's delay, and a second reading in
+# the same session added buffers where none were missing.
+proc eco_clock_balance {report_file} {
+  set_case_analysis 0 [get_ports $::tile_clock_functional]
+  set report [open $report_file w]
+  set failed [catch {
+    set added 0
+    foreach clock $::clock_balance_clocks {
+      lassign [clock_floors $clock] latest floors
+      puts $report [format "%s: top's latest register %.1f ps, floors %.1f ps (tile paths), %.1f ps (other) and %.1f ps (tiles)" \
+        $clock $latest [expr {$latest - $::clock_balance_top_spread}] [expr {$latest - $::clock_balance_other_spread}] \
+        [expr {$latest - $::clock_balance_tile_lead}]]
+      clock_balance_summary $clock $floors $report
+      set plan [clock_balance_plan $floors]
+      set count [clock_balance_insert $plan $report $added]
+      puts $report "$clock: $count delay buffers at [dict size $plan] inputs"
+      incr added $count
+    }
+  } message]
+  close $report
+  unset_case_analysis [get_ports $::tile_clock_functional]
+  if {$failed} {
+    error $message
+  }
+}

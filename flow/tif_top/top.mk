@@ -55,6 +55,15 @@ $(BUILD)/tif_top/6_cts.odb: $(BUILD)/tif_top/6_cts.hash
 	$(call flow_run,tif_top,6_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 	$(call flow_run,tif_top,6_scan_hold,$(OPENROAD) -no_init -exit flow/tif_top/scan_hold.tcl)
 
+# Global route and the routed ECO strike the clock balances of tile_clock.tcl again.
+$(BUILD)/tif_top/7_grt.hash: $(BUILD)/tif_top/6_cts.odb FORCE
+	$(call flow_stamp,$@,$< flow/grt.tcl flow/tif_top/tile_clock.tcl constraints/tif_top_flow.sdc \
+	  $(call flow_open,tif_top))
+
+$(BUILD)/tif_top/11_eco.hash: $(BUILD)/tif_top/10_eco.odb FORCE
+	$(call flow_stamp,$@,$< $(BUILD)/tif_top/9_final.spef flow/eco_slew.tcl flow/tif_top/tile_clock.tcl \
+	  constraints/tif_top_flow.sdc $(TILE_VIEWS)/tif_tile_SS.lib $(call flow_open,tif_top))
+
 # Klayout reads the LEFs from its own working folder, so the tile's LEF path is absolute.
 $(BUILD)/tif_top/5_place.png: $(BUILD)/tif_top/5_report.hash
 	$(call flow_run,tif_top,5_report_func,MODE=func $(OPENROAD) -no_init -exit flow/report.tcl)
