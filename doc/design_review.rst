@@ -31,7 +31,7 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        400 um hop takes about 215 ps at SS with repeaters every 100 um.
      - Top placement and global route with the tile's abstract, with the overflow and the slack of the
        spine paths recorded as a run. Passes: no overflow, at most 375 nets against 741 tracks (run record
-       Top placement and global route), and the routed top passes sign-off with +32.4 ps of setup at SS
+       Top placement and global route), and the routed top passes sign-off with +20.8 ps of setup at SS
        (run record Release run).
    * - R2
      - Core 5's fill is accepted at cycle 100 and core 5 flushes at cycle 110. Its walk, still in flight,
@@ -186,10 +186,12 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        outputs and own chains against 85 ps more.
      - ``make check-flat-timing`` at every mode and corner, and its case on an output budget that no
        path meets (``check-flat-timing-fault``). In the release run, port paths pass in shift at every
-       corner; in functional mode 12 paths miss setup at SS by up to 6.6 ps (``inv_data[60]``) and 9
-       miss hold at FF by up to 19.3 ps (``ring_in_data[6]``), because flat timing counts the budgets
-       from the register nearest the mean over all registers of both levels, and the top's intake and
-       ring input registers take their clocks far from it (open, run record Release run).
+       corner and in functional mode at TT and FF, and the ring input's hold, which missed by 19.3 ps
+       at FF before the routed clock balance, passes. At SS four paths of the fill port miss setup by up
+       to 34.2 ps (``fill_valid[1]`` to ``lane_valid[1]``): flat timing counts the budgets from a tile
+       register near the mean over both levels, the capturing register takes clk 137 ps before it, and
+       the path carries a 92 ps hold buffer (open, run records Top register tree and Release
+       run).
    * - R13
      - Ten ``lane_target`` registers of the top sat 54.7 ps from the mean arrival of the registers across
        the tile pins at SS (44.4 ps allowed), because a clock-leaf step after the tree moved them
@@ -202,11 +204,13 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        port skew and clock-pin slew at each level. The tree builder clusters no net of fewer than 200
        sinks, so the register tree's branches take at most 0.8 of a region's sinks, and no register
        leaf spans 40 um; the balance between the sides is struck again on global-route parasitics,
-       where they read 60 ps apart from their estimates (run record Top register tree). In the release
-       run ``signoff`` passes at both levels (clock-pin slew 58.6 ps at TT), but flat timing puts the
-       top's port registers from 559.1 to 691.0 ps at SS against a mean of 626.9 ps, 170 of 1,939
-       outside the window, because each clock gate's branch moved by its own amount once routed
-       (open).
+       where they read 60 ps apart from their estimates. Each clock gate's branch still moved by its own
+       amount once routed (the top's port registers from 559.1 to 691.0 ps at SS, 170 of 1,939 outside
+       the window), so the routed ECO balances clk and ring_clk once more on the extracted wires, with
+       delay buffers ahead of the clock inputs whose registers are early (run record Top register
+       tree). In the release run flat timing puts every port register within the window at SS, TT and
+       FF (worst -40.0, +34.6 and +42.0 ps), and ``signoff`` passes at both levels (clock-pin slew
+       58.5 ps at TT).
    * - R14
      - The shipped SDC sourced the sign-off tool's helper for its port budgets, and the top had no LEF
        or Liberty view.
@@ -228,11 +232,11 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
      - low
      - One ``make signoff`` from a clean checkout of the release commit, with the lock beside it.
      - Run record Release run: ``make signoff`` ran as one command from a clean clone of commit
-       b570d39 with the lock compared, in 2 h 11 min, and every step ran to its end (the summary file was
-       not written, because a command meant for another run stopped the recipe's shell). Both levels
-       give SIGNOFF PASS; flat timing's port-register balance and port paths fail (open). The first
-       such run, of commit 5841c60, could not read the top's netlist (run record Release run of
-       commit 5841c60).
+       4d85001 with the lock compared, and every step ran to its end. Both levels give SIGNOFF PASS;
+       of the own checks only flat timing's functional port paths fail (open). The run before it, of
+       commit b570d39, had its summary file cut off by a command meant for another run (run record
+       Release run of commit b570d39), and the first, of commit 5841c60, could not read the top's netlist
+       (run record Release run of commit 5841c60).
    * - T5
      - The spine has 741 horizontal tracks in 11.88 um, fewer where the spine's cells use M2, and at
        least 465 nets must cross x = 69 um once the scan chains run along it.

@@ -265,9 +265,9 @@ the power of its own run.
      - 5.65 mW
    * - top, power virus
      - 1.6%
-     - 1.09% (7.64 mV)
-     - 1.08% (7.56 mV)
-     - 41.6 mW
+     - 1.12% (7.82 mV)
+     - 1.09% (7.61 mV)
+     - 41.7 mW
    * - top, shift
      - 1.6%
      - 0.820% (5.74 mV)
@@ -322,11 +322,15 @@ the tree stage on placement estimates and again after global route on its parasi
 sides read 60 ps apart from their estimates. In the release run the second balance put eight delay
 buffers ahead of the column buffers and left the sides 3.1 ps apart. The balance is struck in
 functional mode and reported in ``build/tif_top/reports/6_tile_clock.txt`` and ``7_tile_clock.txt``.
-Each clock gate of the top drives a branch of the registers' tree of its own, and these branches are
-not balanced against each other: in flat timing of the release run the top's registers at the tile
-pins take clk from 559.1 to 691.0 ps at SS, the tiles' from 605.7 to 661.1 ps, and 170 registers lie
-outside the 44.4 ps window around their mean (open; ``signoff``'s port skew passes at each level).
-The other clocks have the tree builder's own trees.
+Each clock gate of the top drives a branch of the registers' tree of its own, and once routed these
+branches move apart by up to 130 ps at SS. The routed ECO therefore balances clk and ring_clk again on
+the extracted wires. Every register of the top and every tile pin gets a floor below the top's latest
+register of its clock (62 ps for the registers on the tiles' paths, 80 ps for the others, 18 ps for a
+tile pin plus the view's insertion delay), and delay buffers go ahead of the highest clock inputs whose
+registers are below their floors (report ``build/tif_top/reports/11_clock_balance.txt``). In flat timing
+of the release run the top's registers at the tile pins take clk from 592.1 to 655.6 ps at SS and the
+tiles' from 604.2 to 657.6 ps, all within the 44.4 ps window around their mean at SS, TT and FF.
+The ring and scan clocks have the tree builder's own trees, ring_clk with the routed balance above.
 
 The insertion delay of every clock pin at each corner is in the Liberty views (``min_clock_tree_path``
 and ``max_clock_tree_path``). The top's own views, written by ``make handoff``, carry its ``clk`` insertion delay at each corner
@@ -662,8 +666,8 @@ the top's sign-off times them through the tile's view and as flat timing times t
 netlist. For the top, the setup and hold times at its inputs and the clock-to-output delays at its
 outputs in its view are compared with the same paths in flat timing (``make check-view-agreement``).
 The table gives the largest difference in slack over those paths, positive where the view reads more
-slack than flat timing, on the release run's databases (``make check-view-agreement``, 651 s). Between
-registers through the tile pins the tile view is up to 43.1 ps optimistic in setup and 20.2 ps in
+slack than flat timing, on the release run's databases (``make check-view-agreement``, 664 s). Between
+registers through the tile pins the tile view is up to 34.5 ps optimistic in setup and 20.2 ps in
 hold, the ring hops between two tiles the most. The top's view is most optimistic on ``scan_in``,
 whose paths pass through the tile views inside the top's view, because ``write_timing_model`` leaves
 the 5% derates out of the setup and hold values that it writes.
@@ -678,20 +682,20 @@ the 5% derates out of the setup and hold values that it writes.
      - Hold at FF
    * - tile
      - functional
-     - +43.1 ps (``u_tile_3`` ring_out)
+     - +34.5 ps (``u_tile_3`` ring_out)
      - +20.2 ps (``u_tile_5`` ring_out)
    * - tile
      - shift
-     - +33.8 ps (``u_tile_1`` ring_out)
-     - +18.3 ps (``u_tile_0`` req)
+     - +33.9 ps (``u_tile_1`` ring_out)
+     - +18.1 ps (``u_tile_0`` req)
    * - top
      - functional
-     - +74.7 ps (``scan_in``)
-     - +30.4 ps (``scan_in``)
+     - +75.5 ps (``scan_in``)
+     - +29.2 ps (``scan_in``)
    * - top
      - shift
-     - +76.6 ps (``scan_in``)
-     - +25.2 ps (``scan_in``)
+     - +76.4 ps (``scan_in``)
+     - +25.3 ps (``scan_in``)
 
 A positive figure is slack that the view shows and the layout does not have, so timing of the chip
 through that view is optimistic by as much on those paths.

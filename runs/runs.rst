@@ -296,7 +296,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,151.5
-     - release.rst
+     - release_b570d39.rst
    * - release run, make signoff from a clean clone of b570d39 (SIGNOFF PASS; flat balance and port paths fail)
      - top
      - 11_eco
@@ -306,4 +306,44 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,166.6
+     - release_b570d39.rst
+   * - routed clock balance on the routed top of b570d39, signoff (SIGNOFF PASS; flat balance passes, 4 fill port paths fail)
+     - top
+     - 11_eco
+     - +20.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,176.1
+     - top_register_tree.rst
+   * - input registers held near the latest and a second balance pass (stopped: DRT-1231 in the ECO's detailed route)
+     - top
+     - 11_eco
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_register_tree.rst
+   * - release run, make signoff from a clean clone of 4d85001 (SIGNOFF PASS)
+     - tile
+     - 11_eco
+     - +16.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,151.5
+     - release.rst
+   * - release run, make signoff from a clean clone of 4d85001 (SIGNOFF PASS; flat balance passes, 4 fill port paths fail)
+     - top
+     - 11_eco
+     - +20.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,176.1
      - release.rst

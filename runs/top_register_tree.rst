@@ -202,3 +202,96 @@ them as the routed top does and spreads them almost as far: the return hits 93 p
 (103 ps routed), where the placement estimates put them 11 ps apart. A balance of each clock gate's
 branch on global-route parasitics, with delay buffers ahead of the early gates, therefore has the
 information that it needs. It has not been written or run.
+
+Balance of the routed top
+-------------------------
+
+The branches cannot be balanced before routing with any precision, so the balance is struck again in
+the routed ECO (``flow/eco_slew.tcl``, through ``eco_clock_balance`` in ``flow/tif_top/tile_clock.tcl``)
+on the extracted wires. For each of clk and ring_clk the script reads, in functional mode, the latest
+arrival of the top's flip-flops and gives every sink a floor below it: 62 ps for the top's registers on
+the tile pins' paths, 80 ps for the top's other registers, and 18 ps for each tile pin with the view's
+latest insertion added (the derivation is beside the settings in ``flow/tif_top/settings.tcl``). It
+walks every sink's clock path up to the port, takes each cell input's shortfall as the least of the
+sinks below it, and puts whole BUFx4 delay buffers (20 ps each at SS) on the highest inputs that are
+short, the rest being made up lower down. The changed nets are routed again with the slew and hold
+repairs of the same stage.
+
+The run here is that ECO on the release run's routed top (``9_final``/``10_eco`` of commit b570d39),
+followed by ``signoff`` and flat timing on its result. It put 51 buffers on 50 inputs of clk (two
+ahead of ``delaybuf_2_clk``, which feeds the request gate, one each ahead of column 1 and of the branch
+of columns 2 and 3, the rest ahead of leaf buffers of the collector, the fill router, the intake and
+the fill lanes, and 23 ahead of single registers) and 8 on 5 inputs of ring_clk (four ahead of the
+branch to tiles 4 to 7, one ahead of each of tiles 0 to 3). The hold repair then added 47 hold buffers.
+The stage ran in about 7.5 minutes, and a second run of it gave the same netlist and DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, functional mode
+     - Release run (b570d39)
+     - Routed balance
+   * - clk port registers outside 44.4 ps, SS / TT / FF
+     - 170 / 31 / 46
+     - 0 / 0 / 0
+   * - worst distance from the mean, SS / TT / FF (ps)
+     - -67.7 / +66.8 / +69.4
+     - -40.0 / +34.6 / +42.0
+   * - top's port registers at SS (ps)
+     - 559.1 to 691.0
+     - 592.1 to 655.6
+   * - tiles' port registers at SS (ps)
+     - 605.7 to 661.1
+     - 604.2 to 657.6
+   * - port paths, setup at SS
+     - -6.6 ps, 12 paths (``inv_data[60]``)
+     - -34.2 ps, 4 paths (``fill_valid[1]``)
+   * - port paths, hold at FF / TT
+     - -19.3 ps, 9 paths / -1.9 ps (``ring_in_data[6]``)
+     - +41.7 / +66.1 ps
+   * - between registers, hold at FF
+     - +5.1 ps
+     - +5.1 ps
+   * - ``signoff`` on the top: setup, hold (ps)
+     - +32.4, +21.3
+     - +20.8, +12.5 (SIGNOFF PASS, 30 checks)
+   * - top's placed cells, cell area
+     - 9,010, 1,166.6 um2
+     - 9,103, 1,176.1 um2
+
+On ring_clk the tiles' registers take the clock 32 ps later on average (444.1 against 412.5 ps at SS)
+and the top's 21 ring registers 62 ps earlier (400.8 against 462.4 ps), so the ring input register
+now takes ring_clk before the flat budgets' reference and its hold passes. The top's ring registers
+moved the wrong way because their branch was routed again, and the spread that is left on clk has
+the same cause, at a smaller scale: a net that loses a load to a delay buffer is routed again, and its new wire differs from the
+old one. The centre net of the tiles' H-tree was routed again when its load to columns 2 and 3 took a
+buffer, and column 0 now takes clk 26 ps before column 1 where the extracted wires before the ECO put
+it 14 ps after (tiles 0 and 1 at 604.6 to 632.0 ps, tiles 2 and 3 at 630.1 to 657.6 ps). The fill
+router's ``lane_valid`` registers moved 30 ps earlier for the same reason (627 ps in the ECO's own
+reading afterwards, 657 ps before), which is why the fill port's control paths miss in flat timing:
+
+::
+
+   Startpoint: fill_valid[1] (input port clocked by clk)
+   Endpoint: u_fill_router.lane_valid[1]_reg
+                    691.77  691.77   clock network delay (propagated)
+                    355.00 1046.77 v input external delay
+      0.80   28.89   91.81 1435.29 v hold9773/Y (HB4xp67_ASAP7_75t_L)
+                    555.03 1443.92   clock network delay (propagated)
+                            -34.17   slack (VIOLATED)
+
+The flat budgets count from a tile register at 691.8 ps (late) while the capturing register takes clk
+at 555.0 ps (early), and the path carries a 92 ps hold buffer of the global-route stage's hold repair.
+The four paths that miss (``lane_valid[1]`` -34.2, ``lane_valid[0]`` -28.7, ``port_ready`` -11.0,
+``lane_hold`` -5.6 ps) all end on the fill port's control registers.
+
+A variant that also held the registers of the invalidation and fill ports within 50 ps of the latest,
+and read the balance a second time after the first routing, was run on the same database. Its later
+input registers put hold buffers on the fill port's data paths in the top's own constraints, and the
+detailed router then stopped on one of their pins::
+
+   [ERROR DRT-1231] Pin u_fill_router.g_lane\[0\].lane_fill\[26\]_reg/D does not have access point
+
+A first try of the single pass stopped the same way on ``u_tile_3/req_data[13]``, when a delay buffer
+for a tile's ring_clk pin was placed at the pin; such buffers now go beside the pin's driver. The
+variant was dropped, and the fill port's control paths stay open in ``signoff/pending``.
