@@ -68,7 +68,8 @@ It runs the reference model's directed cases, `signoff run --only lock,design,be
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
 and its failing case, the four-state reset simulations and the tile bench's failing case. A clean clone
-passed all eleven steps in 911 s at commit b570d39, the release run's commit, with an empty HOME.
+passed all eleven steps in 1,137 s at commit 25155fd, with an empty HOME and no other environment
+variable than the path.
 
 | target | what it does |
 |---|---|
