@@ -18,7 +18,7 @@ die-area goals included, in both modes, and the layout, scan shift and four-stat
 timing of the whole design puts every register at the tile pins within the 44.4 ps window at SS, TT
 and FF, but one of its items fails: four functional port paths of the fill port miss setup at SS by up
 to 34.2 ps (`fill_valid[1]` to `lane_valid[1]`). It stands with its figure and cause in
-`signoff/pending`. The run is recorded in `runs/release.rst`.
+`signoff/pending`. The run is recorded in the run record Release run.
 
 ## Targets and results
 
