@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it.
-They worked concrete cases through it and reported only faults that they could show with a failing case.
+The plan was reviewed against the requirements before design work, independently of its writing. The
+review worked concrete cases through it and reported only faults that it could show with a failing case.
 Rows R1 to R9 are those faults. A second review of the revised plan found the cases S1 to S4 by reading
 alone, and nothing was run for it. A first floorplan change at RTL freeze (tile 94 x 62.37 um) was
 reviewed by reading the requirements and the specification alone, and rows T1 to T4 are its findings.
@@ -31,8 +31,8 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        400 um hop takes about 215 ps at SS with repeaters every 100 um.
      - Top placement and global route with the tile's abstract, with the overflow and the slack of the
        spine paths recorded as a run. Passes: no overflow, at most 375 nets against 741 tracks (run record
-       Top placement and global route), and the routed top passes sign-off with +20.8 ps of setup at SS
-       (run record Release run).
+       Top placement and global route on the placed tile's abstract), and the routed top passes sign-off
+       with +44.4 ps of setup at SS (run record Release run).
    * - R2
      - Core 5's fill is accepted at cycle 100 and core 5 flushes at cycle 110. Its walk, still in flight,
        reads the old page table entry at cycle 120 and caches it. A later invalidation of that page finds
@@ -82,8 +82,8 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
      - ``test=ordering`` with same-tile bursts followed by rated traffic, and the ``test=virus`` figures
        (both pass, latency 9 cycles, 1000 invalidations and 2000 fills per 1000 cycles).
    * - R8
-     - A fill of granule 2 (64 KB) with size 0 and base 0x10 is stored as one 4 KB page. A request for page
-       0x13, inside the same 64 KB translation, misses the core.
+     - A fill of granule 2 (64 KB) with size 0 and base 0x10 is stored as one 4 KB page. A request for
+       page 0x13, inside the same 64 KB translation, misses the core.
      - medium
      - A size below the granule's own page is raised to it (2 for granule 1, 4 for granules 2 and 3).
      - ``test=directed`` (passes). Reference model case ``granule_size_raise`` (passes).
@@ -112,8 +112,8 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
      - Message model with two page sizes, runs ``message_no_corrected_fill`` and
        ``message_no_repeated_walk`` fail as they must (``make model``).
    * - S3
-     - With only ``fill_ready`` low after a same-tile pair, a request taken in that cycle must wait a cycle
-       behind the held fill to keep the order. Continuous requests with a same-tile pair at every
+     - With only ``fill_ready`` low after a same-tile pair, a request taken in that cycle must wait a
+       cycle behind the held fill to keep the order. Continuous requests with a same-tile pair at every
        opportunity then pile up, and the latency passes 10 cycles.
      - medium
      - ``inv_ready`` is low together with ``fill_ready`` in that cycle, so requests never wait.
@@ -132,9 +132,9 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
      - The revised outline (94 x 62.37 um) holds 3,207 um2 at 58%, and the largest routed tile measured
        3,205 um2. Hold fixing or an ECO of a few dozen cells then passes the target.
      - medium
-     - Not taken yet. Two more rows (62.91 um) would hold 3,235 um2, but leave strips of 3.4 um at the die
-       edge, between those that failed (1.9 um) and passed (3.9 um), and were not tried. The routed area is
-       measured on every run, and the layout check fails above 58%.
+     - Not taken yet. Two more rows (62.91 um) would hold 3,235 um2, but leave strips of 3.4 um at the
+       die edge, between those that failed (1.9 um) and passed (3.9 um), and were not tried. The routed
+       area is measured on every run, and the layout check fails above 58%.
      - ``check-layout-tif_tile`` on the routed tile, once the wider tile is routed (not yet).
    * - T2
      - The plan's budgets still named four entries a core. Four entries add about 700 flops and 250 um2,
@@ -180,10 +180,10 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
      - Flat timing reported port paths without judging them, and one read -10.3 ps in shift at FF
        (``ring_out_frame``), with no pending row.
      - medium
-     - Flat timing judges every port path against the mode's budgets (``port_paths``). The cause was
-       that the top's own sign-off counts shift budgets from the top's registers, which take scan_clk0
-       about 80 ps before the tiles of pair 0, so the top's flow now repairs the hold of its shift
-       outputs and own chains against 85 ps more.
+     - Flat timing judges every port path against the mode's budgets (``port_paths``). The cause was that
+       the top's own sign-off counts shift budgets from the top's registers, which took scan_clk0 about
+       80 ps before the tiles of pair 0 in the first pass (run record Closure at RTL freeze), so the
+       top's flow now repairs the hold of its shift outputs and own chains against 85 ps more.
      - ``make check-flat-timing`` at every mode and corner, and its case on an output budget that no
        path meets (``check-flat-timing-fault``). Flat timing counts the budgets from a register near
        the mean over both levels, some 54 ps after the top's own reference at SS, and the release run
@@ -203,15 +203,15 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        tiles' insertion delay from their views.
      - The own port-register balance (``port_skew``) at SS, TT and FF in flat timing, and ``signoff``'s
        port skew and clock-pin slew at each level. The tree builder clusters no net of fewer than 200
-       sinks, so the register tree's branches take at most 0.8 of a region's sinks, and no register
-       leaf spans 40 um; the balance between the sides is struck again on global-route parasitics,
-       where they read 60 ps apart from their estimates. Each clock gate's branch still moved by its own
-       amount once routed (the top's port registers from 559.1 to 691.0 ps at SS, 170 of 1,939 outside
-       the window), so the routed ECO balances clk and ring_clk once more on the extracted wires, with
-       delay buffers ahead of the clock inputs whose registers are early (run record Top register
-       tree). In the release run flat timing puts every port register within the window at SS, TT and
-       FF (worst -40.0, +34.6 and +42.0 ps), and ``signoff`` passes at both levels (clock-pin slew
-       58.6 ps at TT).
+       sinks, so the register tree's branches take at most 0.8 of a region's sinks, and no register leaf
+       spans 40 um; the balance between the sides is struck again on global-route parasitics, where they
+       read 60 ps apart from their estimates. Each clock gate's branch still moved by its own amount once
+       routed (in the release run of commit b570d39 the top's port registers took clk from 559.1 to 691.0
+       ps at SS, and 170 of 1,939 lay outside the window), so the routed ECO balances clk and ring_clk
+       once more on the extracted wires, with delay buffers ahead of the clock inputs whose registers are
+       early (run record Top register tree). In the release run flat timing puts every port register
+       within the window at SS, TT and FF (worst -40.0, +34.6 and +42.0 ps), and ``signoff`` passes at
+       both levels (clock-pin slew 58.6 ps at TT).
    * - R14
      - The shipped SDC sourced the sign-off tool's helper for its port budgets, and the top had no LEF
        or Liberty view.
@@ -279,7 +279,7 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
      - The scan pairs sit inside the other groups without gaps, and the room is given as about 83 um.
      - Specification, Pins; the tile's pin order check.
 
-The reviewers also noted three risks without a failing case. The merge loop was estimated at about
+The review also noted three risks without a failing case. The merge loop was estimated at about
 900 ps at SS against 864 ps available, and since it is a recurrence the spare latency cycle cannot help,
 so its slack is reported at placement and the loop is restructured if it misses. Utilization measured on
 the synthesized netlist understates the routed figure by 15 to 30%, so utilization is defined on the

@@ -275,8 +275,38 @@ the power of its own run.
      - 48.6 mW
 
 The drops are those that ``signoff`` reports, in percent of its 0.7 V supply and in mV, for both
-levels in the release run (run record Release run). The top's power includes its eight tiles. Its worst drops are at ``u_tile_7`` in shift (368.98, 114.04 um), because the last bump
-column is at x = 375 um and the die ends 41 um east of it, so tiles 6 and 7 are fed from one side.
+levels in the release run (run record Release run). The top's power includes its eight tiles.
+
+The two workloads load the top differently, so its maps differ. Under the power virus the top's own
+logic draws about 7.6 mW (41.7 mW less eight tiles at 4.26 mW), and the worst drop of both rails lies
+at the spine's west end, among the spine registers and their repeaters (VDD at 44.77, 79.38 um). In
+shift the top's own logic draws about 3.4 mW (48.6 mW less eight tiles at 5.65 mW) and each tile draws
+more than under the virus, so the worst VDD drop moves to ``u_tile_7`` (368.98, 114.04 um), while the
+worst VSS drop stays in the spine (65.45, 78.57 um). The last bump column is at x = 375 um and the die
+ends 41 um east of it, so tiles 6 and 7 are fed from one side. Inside the tile the virus drop lies along
+the spine edge, at the request register's clock buffers (27.16, 63.45 um), and the shift drop lies in
+the middle of the entry array (49.46, 32.13 um).
+
+The maps below are those of ``make handoff`` on the release run's databases (``scripts/handoff_ir.py``),
+each coloured from 0 to the level's share and red beyond it, with the worst node marked.
+
+.. figure:: ../runs/ir/tif_top_VDD.png
+
+   Top, power virus, VDD
+
+.. figure:: ../runs/ir/tif_top_shift_VDD.png
+
+   Top, shift, VDD
+
+.. figure:: ../runs/ir/tif_tile_VDD.png
+
+   Tile, power virus, VDD
+
+.. figure:: ../runs/ir/tif_tile_shift_VDD.png
+
+   Tile, shift, VDD
+
+The VSS maps of the four runs are beside them in ``runs/ir/``.
 
 Clocks
 ------
@@ -316,25 +346,27 @@ at most 70 um apart runs from the pin to the spine's middle, and an H-tree of eq
 then 50 um) runs from there to a buffer between the two clk pins of each column. The tree builder makes
 the registers' tree, which is then fed from the west branch of the H-tree beside the first column, so
 that the top's registers share most of their clock path with the tiles. Delay buffers at the head of the
-earlier side then balance the top's registers on paths to and from the tiles against the tiles' pins
-plus the insertion delay of the tile's view, with the top's side 10 ps early (to within 12 ps), first at
-the tree stage on placement estimates and again after global route on its parasitics, where the two
-sides read 60 ps apart from their estimates. In the release run the second balance put eight delay
-buffers ahead of the column buffers and left the sides 3.1 ps apart. The balance is struck in
-functional mode and reported in ``build/tif_top/reports/6_tile_clock.txt`` and ``7_tile_clock.txt``.
-Each clock gate of the top drives a branch of the registers' tree of its own, and once routed these
-branches move apart by up to 130 ps at SS. The routed ECO therefore balances clk and ring_clk again on
-the extracted wires. Every register of the top and every tile pin gets a floor below the top's latest
-register of its clock (62 ps for the registers on the tiles' paths, 80 ps for the others, 18 ps for a
-tile pin plus the view's insertion delay), and delay buffers go ahead of the highest clock inputs whose
-registers are below their floors (report ``build/tif_top/reports/11_clock_balance.txt``). In flat timing
-of the release run the top's registers at the tile pins take clk from 592.3 to 655.8 ps at SS and the
-tiles' from 604.4 to 657.8 ps, all within the 44.4 ps window around their mean at SS, TT and FF.
-The ring and scan clocks have the tree builder's own trees, ring_clk with the routed balance above.
+earlier side then balance the top's registers on paths to and from the tiles against the tiles' pins plus
+the insertion delay of the tile's view, with the top's side 10 ps early (to within 12 ps), first at the
+tree stage on placement estimates and again after global route on its parasitics, where the two sides
+read 60 ps apart from their estimates on the top of commit d29caae (run record Top register tree). In the
+release run the second balance put eight delay buffers ahead of the column buffers and left the sides
+3.1 ps apart. The balance is struck in functional mode and reported in
+``build/tif_top/reports/6_tile_clock.txt`` and ``7_tile_clock.txt``. Each clock gate of the top drives a
+branch of the registers' tree of its own, and once routed these branches moved apart by up to 130 ps at
+SS on the top of commit 9284857 (run record Top register tree). The routed ECO therefore balances clk and
+ring_clk again on the extracted wires. Every register of the top and every tile pin gets a floor below
+the top's latest register of its clock (62 ps for the registers on the tiles' paths, 80 ps for the
+others, 18 ps for a tile pin plus the view's insertion delay), and delay buffers go ahead of the highest
+clock inputs whose registers are below their floors (report
+``build/tif_top/reports/11_clock_balance.txt``). In flat timing of the release run the top's registers at
+the tile pins take clk from 592.3 to 655.8 ps at SS and the tiles' from 604.4 to 657.8 ps, all within the
+44.4 ps window around their mean at SS, TT and FF. The ring and scan clocks have the tree builder's own
+trees, ring_clk with the routed balance above.
 
 The insertion delay of every clock pin at each corner is in the Liberty views (``min_clock_tree_path``
-and ``max_clock_tree_path``). The top's own views, written by ``make handoff``, carry its ``clk`` insertion delay at each corner
-the same way.
+and ``max_clock_tree_path``). The top's own views, written by ``make handoff``, carry its ``clk``
+insertion delay at each corner the same way.
 
 Resets
 ------
@@ -575,11 +607,11 @@ Deliverables
 ------------
 
 ``make handoff`` writes the hand-off into ``build/handoff/`` from the final databases in ``build/``: each
-level's ``11_eco`` files, the routed tile's views in ``build/tif_tile/views/`` and the last sign-off runs in
-``build/signoff/``. The top must have been built on those views, as ``make signoff`` builds it. The target
-builds nothing through the flow and stops at a missing file. It then reads every hand-off SDC back
-(``check-handoff-sdc``, below). The run time of each part is written to ``build/handoff_work/summary.txt``
-and that of each tool session to ``build/handoff_work/run_times.txt``.
+level's ``11_eco`` files, the routed tile's views in ``build/tif_tile/views/`` and the last sign-off runs
+in ``build/signoff/``. The top must have been built on those views, as ``make signoff`` builds it. The
+target builds nothing through the flow and stops at a missing file. It then reads every hand-off SDC back
+(``check-handoff-sdc``, below). The run time of each part is written to
+``build/handoff_work/summary.txt`` and that of each tool session to ``build/handoff_work/run_times.txt``.
 
 .. list-table::
    :header-rows: 1

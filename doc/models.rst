@@ -15,7 +15,7 @@ is a constant of the model. The Makefile runs each model as written, where no er
 for each switch turned off, where the named property must fail. The make fails if a run that must pass
 finds an error, if a run that must fail does not fail on its property, or if a run exceeds five minutes.
 The models are outside CI. The whole of ``make model`` took 538 s at commit 0cc4185, on a machine shared
-with a layout run, and the times below are from an earlier run of the same models.
+with a layout run, and the times below are from a run of the same models at commit 6153e51.
 
 Message model
 -------------

@@ -217,12 +217,13 @@ load, which is why the interface specification gives the timing of a write and o
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. The top synchronizes each in its own domain with
-a two-flop ``tif_sync`` whose reset input is tied low and whose reset value is 0, so reset is asserted from
-the first samples after power-up. One more register at the west end (``rst_q``, the inverted synchronizer
-output) drives the tiles' ``rst`` or ``ring_rst`` ports and the top's own logic. The distribution has
-equal latency to every tile, so all tiles and all ring nodes leave reset on the same edge of their clock.
-Inside the tile ``rst`` and ``ring_rst`` are registered once more before use to take the fanout.
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. The top synchronizes each in its own domain
+with a two-flop ``tif_sync`` whose reset input is tied low and whose reset value is 0, so reset is
+asserted from the first samples after power-up. One more register at the west end (``rst_q``, the
+inverted synchronizer output) drives the tiles' ``rst`` or ``ring_rst`` ports and the top's own logic.
+The distribution has equal latency to every tile, so all tiles and all ring nodes leave reset on the same
+edge of their clock. Inside the tile ``rst`` and ``ring_rst`` are registered once more before use to take
+the fanout.
 
 No flop has an asynchronous reset, because no ASAP7 scan flop has one. Only valid bits, state and
 configuration are reset. Wide datapath registers behind a valid bit are not. The minimum reset lengths and
@@ -256,12 +257,12 @@ synthesis at three entries. Because the 5% balance is global, the top's count fo
      - 12
      - 274 to 275
    * - ``tif_top`` (its own flops)
-     - about 850
+     - 853
      - 3
-     - 283 to 286
+     - 284 to 285
 
-The longest chain is 4.4% longer than the shortest over the whole design (scan_chains reports of the
-placed levels, checked by scripts/check_floorplan.tcl).
+In the release run the chains hold 274 to 285 flops over the whole design, so the longest is 3.9% longer
+than the shortest (layout checks of both final databases, run record Release run).
 
 The flow's own SDC leaves ``test_mode`` and ``scan_en`` free, so that repair sees the shift paths through
 the clock gates, and the sign-off modes hold them by case analysis. The shift-mode power workload shifts
@@ -382,13 +383,13 @@ entries would add about 700 flops and 250 um2.
 
 The first routed tile (90 x 62.1 um) took 3,205 um2 of cells and taps in a 5,263 um2 core, 60.9%. A core
 of 3,205 / 0.58 = 5,526 um2 or more meets the target, so the tile grew to 65.61 um (243 rows), a core of
-87.80 x 63.45 um (5,571 um2) and a die of 5,905 um2. The same cells would take 57.5% of it. One row
-fewer (57.8%) would leave 0.2% for the run-to-run change in repair, which is more than that (3,150 to
-3,217 um2 of cells at global route in the runs so far). The width stays at 90 um so that the channels stay
-10 um at the 100 um column pitch. Taller tiles had failed in the top before, because its scan port
-buffers and power rails sat in the thin strips between the tile rows and the die edge. With every port on
-the west edge and no rows in those strips, both causes are gone. The record of the attempts is the run
-record Tile outline at RTL freeze.
+87.80 x 63.45 um (5,571 um2) and a die of 5,905 um2. The same cells would take 57.5% of it. One row fewer
+(57.8%) would leave 0.2% for the run-to-run change in repair, which is more than that (3,129 to 3,217 um2
+of cells at global route in the outline runs, run record Tile outline at RTL freeze). The width stays at
+90 um so that the channels stay 10 um at the 100 um column pitch. Taller tiles had failed in the top
+before, because its scan port buffers and power rails sat in the thin strips between the tile rows and
+the die edge. With every port on the west edge and no rows in those strips, both causes are gone. The
+record of the attempts is the run record Tile outline at RTL freeze.
 
 Pins
 ~~~~
@@ -441,7 +442,9 @@ Power grid and IR drop
 The tile grid has M1 and M2 followpins, M5 straps spaced to leave tracks for the request bus, and M6
 straps that are the tile's supply pins. The top has followpins with M5 and M6 straps in its own
 standard-cell areas (the west strip and the spine), M7 straps every 10.8 um over the whole core, which
-join those M6 straps and the tiles' M6 pins to M8, and wide M8 and M9 meshes. The M8 and M9 straps run in VDD and VSS pairs centred on every bump row and column. The top's IR sources are points on the M9 straps under each bump.
+join those M6 straps and the tiles' M6 pins to M8, and wide M8 and M9 meshes. The M8 and M9 straps run in
+VDD and VSS pairs centred on every bump row and column. The top's IR sources are points on the M9 straps
+under each bump.
 
 The static limit of 3% per rail is shared out between the levels, because their drops add. The tile
 takes 1.0% and the top 2.0%. Functional drop is measured at 1.25 times the power virus, and static drop is
@@ -484,11 +487,11 @@ Verification
 ------------
 
 The transaction-level reference model applies the rules of the interface specification, and its directed
-cases were worked out by hand from that document. The self-checking top-level testbench is written from the
-specification by someone other than the RTL's author. It checks each tile where it stands, and its runs
-(``test=random``, ``test=ordering``, ``test=directed``, ``test=ring``, ``test=resets``, ``test=virus`` and
-``test=shift``) cover the cases of the Design review. The virus run measures the throughput and latency
-figures and gives the activity for power. The protocol models (``make model``) check the system contract
-and the ordering mechanisms. ``signoff`` judges both levels in both modes, and the project's own scripts
-cover the scan shift simulation, the four-state reset simulation, flat timing across the hierarchy and the
-floorplan and scan targets.
+cases were derived from that document. The self-checking top-level testbench is written from
+the specification alone, separately from the RTL. It checks each tile where it stands, and its runs
+(``test=random``, ``test=ordering``, ``test=directed``, ``test=ring``, ``test=resets``, ``test=virus``
+and ``test=shift``) cover the cases of the Design review. The virus run measures the throughput and
+latency figures and gives the activity for power. The protocol models (``make model``) check the system
+contract and the ordering mechanisms. ``signoff`` judges both levels in both modes, and the project's own
+scripts cover the scan shift simulation, the four-state reset simulation, flat timing across the
+hierarchy and the floorplan and scan targets.

@@ -5,7 +5,7 @@ These runs took the design from the first full pass (tile 90 x 62.1 um, top 450 
 floorplan of the release: every pin on its edge, the tile at 58% or less, a top tree balanced without
 a step that moves registers, and flat timing that judges port paths. The runs were made in build
 folders of their own at 8 threads a stage. Figures are from the flow's own reports unless a line says
-signoff. The release run itself is recorded in Release run of commit 5841c60.
+signoff. The release run that followed is recorded in Release run of commit 5841c60.
 
 Tile outline and pins
 ---------------------
@@ -128,7 +128,7 @@ Flat timing now judges port paths. On the first-pass netlists it failed at shift
 The top's sign-off counts scan_clk0's budgets from the top's own registers, which take the clock about
 80 ps before the tiles of pair 0 (75.5, 60.6 and 52.5 ps at SS, TT and FF), and the flat session from
 the mean over both. The top's flow repairs the hold of its shift outputs and own scan_out against 85 ps
-more. The result is in Release run of commit 5841c60.
+more. The result is in the release run that followed (run record Release run of commit 5841c60).
 
 .. list-table::
    :header-rows: 1

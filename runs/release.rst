@@ -5,8 +5,9 @@ Release run
 empty build folder and the locked limits beside the checkout, so that ``signoff``'s lock check compared
 them. It rebuilt both levels from RTL to GDS, ran ``signoff`` at both levels with the power virus and the
 shift workload, and every own check, side by side where a step allowed it, from 09:16 to 11:24 UTC
-(7,693 s, 2 h 8 min). A continuous-integration trial of the same commit shared the machine for its
-first 14 minutes.
+(7,693 s, 2 h 8 min). A continuous-integration trial of the same commit (``.ci/run`` on another clean
+clone, with an empty HOME and only the path in the environment) shared the machine for its first
+14 minutes and passed all eleven steps in 831 s.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      -
      -
      - 2,797
-     - tile_entries.rst
+     - Tile size and ENTRIES
    * - placement in CI, commit 0ec8102
      - tile
      - 5_place
@@ -36,7 +36,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      -
      -
      - 2,895
-     - ci_first_pass.rst
+     - First green test command
    * - first route, signoff
      - tile
      - 9_final
@@ -46,7 +46,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,181.8
-     - tile_route.rst
+     - Tile clock tree, routing and ECO
    * - SLVT ECO
      - tile
      - 10_eco
@@ -56,7 +56,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,181.8
-     - tile_route.rst
+     - Tile clock tree, routing and ECO
    * - slew ECO, signoff (SIGNOFF PASS)
      - tile
      - 11_eco
@@ -66,7 +66,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,182.1
-     - tile_route.rst
+     - Tile clock tree, routing and ECO
    * - global route on the placed tile's abstract
      - top
      - 5_grt
@@ -76,7 +76,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      -
      -
-     - top_spine_global_route.rst
+     - Top placement and global route on the placed tile's abstract
    * - route on the routed tile's views, signoff timing and layout
      - top
      - 9_final
@@ -86,7 +86,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0 router markers, deck not run
      -
-     - top_route.rst
+     - Top clock tree and routing on the routed tile's views
    * - outline 90 x 66.69 um
      - tile
      - 11_eco
@@ -96,7 +96,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,150 with taps
-     - tile_outline.rst
+     - Tile outline at RTL freeze
    * - outline 90 x 65.61 um
      - tile
      - 7_grt
@@ -106,7 +106,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      -
      - 3,129
-     - tile_outline.rst
+     - Tile outline at RTL freeze
    * - outline 94 x 62.37 um, stopped in detailed route
      - tile
      - 8_drt
@@ -116,7 +116,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 1 marker left
      - 3,217
-     - tile_outline.rst
+     - Tile outline at RTL freeze
    * - on the tile's final views
      - top
      - 9_final
@@ -126,8 +126,8 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      -
      -
-     - top_final_views.rst
-   * - release, M6 every 10.8 um, signoff
+     - Top on the tile's final views
+   * - first release, M6 every 10.8 um, signoff
      - top
      - 11_eco
      - +15.8
@@ -136,8 +136,8 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      -
-     - first_release.rst
-   * - release, tile inputs unlimited, signoff
+     - First release run
+   * - first release, tile inputs unlimited, signoff
      - top
      - 11_eco
      - +17.7
@@ -146,8 +146,8 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      -
-     - first_release.rst
-   * - release, signoff (SIGNOFF PASS)
+     - First release run
+   * - first release, signoff (SIGNOFF PASS)
      - top
      - 11_eco
      - +34.1
@@ -156,8 +156,8 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,203.3
-     - first_release.rst
-   * - release, tile signed off again (SIGNOFF PASS)
+     - First release run
+   * - first release, tile signed off again (SIGNOFF PASS)
      - tile
      - 11_eco
      - +13.7
@@ -166,7 +166,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,182.1
-     - first_release.rst
+     - First release run
    * - 90 x 65.61 um, pins on the spine edge, placed
      - tile
      - 5_place
@@ -176,7 +176,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      -
      -
      - 2,886 with taps
-     - closure.rst
+     - Closure at RTL freeze
    * - 90 x 65.61 um, routed, ECO without hold repair, signoff
      - tile
      - 11_eco
@@ -186,7 +186,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,150.3
-     - closure.rst
+     - Closure at RTL freeze
    * - ECO with hold repair to 8 ps, signoff (SIGNOFF PASS)
      - tile
      - 11_eco
@@ -196,7 +196,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,151.5
-     - closure.rst
+     - Closure at RTL freeze
    * - 416 um die, ports west, placed tile's view, global route
      - top
      - 5_grt
@@ -206,7 +206,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      -
      -
-     - closure.rst
+     - Closure at RTL freeze
    * - same after the tree, tile M6 closed
      - top
      - 7_grt (failed)
@@ -216,7 +216,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 911
      -
      -
-     - closure.rst
+     - Closure at RTL freeze
    * - registers' tree at the port, 13 delay buffers, routed tile's views
      - top
      - 7_grt (stopped)
@@ -226,8 +226,8 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      -
      -
-     - closure.rst
-   * - release run, make signoff from a clean clone (SIGNOFF PASS)
+     - Closure at RTL freeze
+   * - release run of 5841c60, make signoff from a clean clone (SIGNOFF PASS)
      - tile
      - 11_eco
      - +16.7
@@ -236,18 +236,18 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,151.5
-     - release_5841c60.rst
-   * - release run, signoff (netlist unreadable)
+     - Release run of commit 5841c60
+   * - release run of 5841c60, signoff (netlist unreadable)
      - top
      - 11_eco
-     - +16.7
-     - 0
+     -
+     -
      - -30.1
      - 0
      -
-     - 1,213.6
-     - release_5841c60.rst
-   * - rebuilt top at ff984fc on the release run's tile, signoff
+     -
+     - Release run of commit 5841c60
+   * - rebuilt top at ff984fc on the tile of the 5841c60 release run, signoff
      - top
      - 11_eco
      - +29.5
@@ -256,7 +256,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,213.6
-     - release_5841c60.rst
+     - Release run of commit 5841c60
    * - tree stage alone, seven register-tree settings
      - top
      - 6_cts
@@ -266,7 +266,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      -
      -
      -
-     - top_register_tree.rst
+     - Top register tree
    * - top at branch share 0.8, balance on estimates (8a40d1d)
      - top
      - 9_final
@@ -276,7 +276,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,222.6
-     - top_register_tree.rst
+     - Top register tree
    * - top with the balance on global-route parasitics (b570d39), signoff
      - top
      - 11_eco
@@ -286,7 +286,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,166.6
-     - top_register_tree.rst
+     - Top register tree
    * - release run, make signoff from a clean clone of b570d39 (SIGNOFF PASS)
      - tile
      - 11_eco
@@ -296,7 +296,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,151.5
-     - release_b570d39.rst
+     - Release run of commit b570d39
    * - release run, make signoff from a clean clone of b570d39 (SIGNOFF PASS; flat balance and port paths fail)
      - top
      - 11_eco
@@ -306,7 +306,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,166.6
-     - release_b570d39.rst
+     - Release run of commit b570d39
    * - routed clock balance on the routed top of b570d39, signoff (SIGNOFF PASS; flat balance passes, 4 fill port paths fail)
      - top
      - 11_eco
@@ -316,7 +316,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,176.1
-     - top_register_tree.rst
+     - Top register tree
    * - input registers held near the latest and a second balance pass (stopped: DRT-1231 in the ECO's detailed route)
      - top
      - 11_eco
@@ -326,7 +326,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      -
      -
      -
-     - top_register_tree.rst
+     - Top register tree
    * - release run, make signoff from a clean clone of 4d85001 (SIGNOFF PASS)
      - tile
      - 11_eco
@@ -336,7 +336,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,151.5
-     - release_4d85001.rst
+     - Release run of commit 4d85001
    * - release run, make signoff from a clean clone of 4d85001 (SIGNOFF PASS; flat balance passes, 4 fill port paths fail)
      - top
      - 11_eco
@@ -346,7 +346,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,176.1
-     - release_4d85001.rst
+     - Release run of commit 4d85001
    * - port path repair on the routed top of 4d85001 (signoff; flat port paths +6.4 ps at SS)
      - top
      - 11_eco
@@ -356,7 +356,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,175.3
-     - top_port_paths.rst
+     - Port paths of the routed top
    * - release run, make signoff from a clean clone of 01aa987 (SIGNOFF PASS, every own check passes)
      - tile
      - 11_eco
@@ -366,7 +366,7 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 3,151.5
-     - release.rst
+     - Release run
    * - release run, make signoff from a clean clone of 01aa987 (SIGNOFF PASS, flat timing passes)
      - top
      - 11_eco
@@ -376,4 +376,4 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 0
      - 1,175.3
-     - release.rst
+     - Release run

@@ -21,7 +21,8 @@ sees only its own 833 registers of clk, and chose ``u_collector.target_cores[26]
 late). Flat timing sees the tiles' 25,888 as well, and chose a tile register at 691.8 ps. Every input
 path therefore has 54.4 ps less setup slack in flat timing than in the top's sign-off, and the top's
 flow, which repairs against its own reference, left paths with 20 to 55 ps. The path into
-``lane_valid[1]`` read 20.2 ps in the top alone, and the one into ``port_ready`` 42.4 ps.
+``lane_valid[1]`` read 20.2 ps in the flow's timing of the top alone (``signoff`` read +20.8 ps with its
+own constraints), and the one into ``port_ready`` 42.4 ps.
 
 Two of the four paths carry a hold buffer of the global-route stage's repair, ``hold9773`` (76.4 ps
 at SS) and ``hold8315`` (114.5 ps), which the routed clocks no longer need: the hold slack through them

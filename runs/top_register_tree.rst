@@ -83,13 +83,14 @@ slew stay the checks that judge it.
 Balance on global-route parasitics
 ----------------------------------
 
-The whole top built with the share of 0.8 (commit 8a40d1d, build of its own on the release run's tile)
-read -105.0 ps of setup at SS after detailed routing, against -30.0 ps for the top of commit ff984fc at
-the same stage, and its global-route report showed why: the forward hops into the tiles led it, with their
-registers launching at 798.7 ps (``g_lane[1].fill_q[22]``) against 753.8 ps (``request[46]``) before,
-while the tiles' pins took clk at 400.4 ps against 378.0 ps: about 20 ps more between the sides. The tree stage had struck the balance at -20.4 ps
-on placement estimates; the same measure on global-route parasitics read +40.1 ps, so the two sides'
-wires differ from their estimates by about 60 ps between them, and by a different amount for each tree.
+The whole top built with the share of 0.8 (commit 8a40d1d, build of its own on the tile of the release
+run of commit 5841c60) read -105.0 ps of setup at SS after detailed routing, against -30.0 ps for the top
+of commit ff984fc at the same stage, and its global-route report showed why: the forward hops into the
+tiles led it, with their registers launching at 798.7 ps (``g_lane[1].fill_q[22]``) against 753.8 ps
+(``request[46]``) before, while the tiles' pins took clk at 400.4 ps against 378.0 ps: about 20 ps more
+between the sides. The tree stage had struck the balance at -20.4 ps on placement estimates; the same
+measure on global-route parasitics read +40.1 ps, so the two sides' wires differ from their estimates by
+about 60 ps between them, and by a different amount for each tree.
 
 The balance is therefore struck again in the global-route stage, before any repair
 (``grt_after_route`` in the top's clock script, report ``7_tile_clock.txt``), with each pass's delay
@@ -113,17 +114,17 @@ answer.
 The whole top
 -------------
 
-The top of commit b570d39, built on the release run's tile in a build folder of its own with four
-threads, passed every ``signoff`` check at its level but the comparison with the recorded figures
-(which had moved): setup +32.4 ps at SS, hold +21.3 ps (shift, FF), clock-pin slew 58.6 ps at TT
-against 60 ps, IR 1.09%, 9,010 placed cells. The shift hold on ``scan_in`` of pair 1 and the
+The top of commit b570d39, built on the tile of the release run of commit 5841c60 in a build folder of
+its own with four threads, passed every ``signoff`` check at its level but the comparison with the
+recorded figures (which had moved): setup +32.4 ps at SS, hold +21.3 ps (shift, FF), clock-pin slew 58.6
+ps at TT against 60 ps, IR 1.09%, 9,010 placed cells. The shift hold on ``scan_in`` of pair 1 and the
 ``lane_target`` clock-pin slew are met.
 
 Flat timing with the tile's netlist, though, reads the top's port registers far apart at SS. The
 groups below come from a copy of the flat timing script that prints every port register of the top
 (func, SS), run on the same top one ECO earlier (commit 9284857, whose clock tree is the same), against
-the placement estimates of the tree stage; the release run's flat timing gives the same spread
-(559.1 to 691.0 ps):
+the placement estimates of the tree stage. The flat timing of the release run of commit b570d39 gives
+the same spread (559.1 to 691.0 ps):
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +166,9 @@ delay buffers ahead of the early gates.
 Does global route see the branches apart?
 -----------------------------------------
 
-To know whether the branches can be balanced in the global-route stage, the release run's top after
-its tree stage (``6_cts.odb``, before the second balance) was routed globally in a session of its own
-and the same register groups read on both parasitics (slow corner, functional mode):
+To know whether the branches can be balanced in the global-route stage, the top of the release run of
+commit b570d39 after its tree stage (``6_cts.odb``, before the second balance) was routed globally in a
+session of its own and the same register groups read on both parasitics (slow corner, functional mode):
 
 .. list-table::
    :header-rows: 1
@@ -259,16 +260,16 @@ The stage ran in about 7.5 minutes, and a second run of it gave the same netlist
      - 9,010, 1,166.6 um2
      - 9,103, 1,176.1 um2
 
-On ring_clk the tiles' registers take the clock 32 ps later on average (444.1 against 412.5 ps at SS)
-and the top's 21 ring registers 62 ps earlier (400.8 against 462.4 ps), so the ring input register
-now takes ring_clk before the flat budgets' reference and its hold passes. The top's ring registers
-moved the wrong way because their branch was routed again, and the spread that is left on clk has
-the same cause, at a smaller scale: a net that loses a load to a delay buffer is routed again, and its new wire differs from the
-old one. The centre net of the tiles' H-tree was routed again when its load to columns 2 and 3 took a
-buffer, and column 0 now takes clk 26 ps before column 1 where the extracted wires before the ECO put
-it 14 ps after (tiles 0 and 1 at 604.6 to 632.0 ps, tiles 2 and 3 at 630.1 to 657.6 ps). The fill
-router's ``lane_valid`` registers moved 30 ps earlier for the same reason (627 ps in the ECO's own
-reading afterwards, 657 ps before), which is why the fill port's control paths miss in flat timing:
+On ring_clk the tiles' registers take the clock 32 ps later on average (444.1 against 412.5 ps at SS) and
+the top's 21 ring registers 62 ps earlier (400.8 against 462.4 ps), so the ring input register now takes
+ring_clk before the flat budgets' reference and its hold passes. The top's ring registers moved the wrong
+way because their branch was routed again, and the spread that is left on clk has the same cause, at a
+smaller scale: a net that loses a load to a delay buffer is routed again, and its new wire differs from
+the old one. The centre net of the tiles' H-tree was routed again when its load to columns 2 and 3 took a
+buffer, and column 0 now takes clk 26 ps before column 1 where the extracted wires before the ECO put it
+14 ps after (tiles 0 and 1 at 604.6 to 632.0 ps, tiles 2 and 3 at 630.1 to 657.6 ps). The fill router's
+``lane_valid`` registers moved 30 ps earlier for the same reason (627 ps in the ECO's own reading
+afterwards, 657 ps before), which is why the fill port's control paths miss in flat timing:
 
 ::
 

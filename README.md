@@ -98,29 +98,31 @@ it is installed (`$FLOW_HOME/platforms/asap7`) and copies none of its files.
 
 ## Documents
 
-The specification is in `doc/` (reStructuredText): `plan.rst` (structure, floorplan, clocking,
-budgets), `interface.rst` (ports, registers, ordering, resets, the system contract), `design_review.rst`,
-`models.rst` and `integration.rst` (outline, pins, bumps, clocks, modes, scan, IR and the hand-off).
-Run records and layout pictures are in `runs/`, with the table of runs in `runs/runs.rst`.
+The specification is in `doc/` (reStructuredText): the design specification (structure, floorplan,
+clocking, budgets), the interface specification (ports, registers, ordering, resets, the system
+contract), the design review, the protocol models and the integration notes (outline, pins, bumps,
+clocks, modes, scan, IR and the hand-off). Run records, layout pictures and the IR maps of the release
+run are in `runs/`, with the table of runs.
 
 ## Known weaknesses
 
 - Each clock gate of the top has a branch of the register tree of its own, and the branches move apart
   once routed, so the routed ECO balances clk and ring_clk again with delay buffers on the extracted
   wires (run record Top register tree). It reads the arrivals once: the nets that lose a load to a new
-  buffer are routed again and move by tens of ps, so column 0 of the tiles now takes clk 26 ps before
-  column 1, and the worst register at the tile pins lies 42.0 ps from the mean at FF, 2.4 ps inside the
-  window.
+  buffer are routed again and move by tens of ps, so in the release run column 0 of the tiles takes clk
+  26 ps before column 1, and the worst register at the tile pins lies 42.0 ps from the mean at FF, 2.4 ps
+  inside the window.
 - The tree builder clusters no net of fewer than 200 sinks, and the top's register net has 199, so its
   leaves come from the H-tree's branches alone, at a branch share of 0.8 chosen from seven tree-stage
   runs. A new placement may split the sinks differently; signoff's clock-pin slew (58.6 ps against
   60 ps at TT) is the check that judges it.
-- Flat timing counts the port budgets from a register near the mean clock arrival over both levels,
-  and the top's own sign-off from the top's registers, which take clk some 54 ps earlier at SS. The
-  routed ECO asks 65 ps of setup slack of every invalidation and fill input path in the top alone, a
-  figure taken from one release run, and reads only the worst path into each register (run record Port
-  paths of the routed top). Flat timing remains the check. Its worst port path at SS, from
-  `fill_data[6]` into `lane_hold` (+6.4 ps), runs through a hold buffer that the step did not look at.
+- Flat timing counts the port budgets from a register near the mean clock arrival over both levels, and
+  the top's own sign-off from the top's registers, which took clk 54.4 ps earlier at SS in the release
+  run of commit 4d85001. The routed ECO asks 65 ps of setup slack of every invalidation and fill input
+  path in the top alone, a figure taken from that run, and reads only the worst path into each register
+  (run record Port paths of the routed top). Flat timing remains the check. Its worst port path at SS,
+  from `fill_data[6]` into `lane_hold` (+6.4 ps), runs through a hold buffer that the step did not look
+  at.
 - The top's shift-mode power counts each tile at the power of the tile's own shift run, written into
   `signoff/tif_top_shift.toml` by `scripts/shift_power_config.py`, because `signoff` adds only a whole
   run's power. Its IR figure is an estimate in that sense.
@@ -136,12 +138,14 @@ Run records and layout pictures are in `runs/`, with the table of runs in `runs/
 - The tile bench runs ring_clk at exactly six clk periods (5.33 ns) for its crossing runs, slower than the
   4 ns of the specification, and derives the tile's ring and reset windows from the top's rules.
 - The hand-off SDC is one file per level, mode and corner, since the budgets count from the register
-  nearest the mean arrival at each corner. A file used at another corner is off by up to 2 ps.
+  nearest the mean arrival at each corner. A file used at another corner is off by the spread of those
+  registers' arrivals between the corners.
 - The column pitch is 100.008 um, so that the tiles' pins stay on the top's M3 tracks, and the last column
   sits 24 nm off the bump pitch.
 - The top's west pins end at y = 143.87 um, 0.72 um south of a centred order, because the script counts
   each group gap on top of a pitch. A tile's scan pair can sit up to 4 um east of the middle of its
   chain's stripe where other pins come first.
-- The bench takes about 40 s in `signoff`'s bench check, close to its 40 s budget. Simulation itself
-  takes under 2 s; the rest is the Verilator build.
+- `signoff` asks that the bench's runs take under 40 s together. In the release run they simulated in
+  2.0 s (top) and 1.9 s (tile), and the top's bench check took about 140 s on a shared machine, most of
+  it the Verilator build.
 
