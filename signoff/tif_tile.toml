@@ -112,9 +112,14 @@ files = ["tb/tile/tif_tile_tb.sv"]
 plusargs = [
   "+test=requests +seed=1",
   "+test=requests +seed=2",
+  # ring_clk drifts at 4 ns and at 3.992 ns, either side of 4.5 clk periods, and locks there at 3.996 ns
   "+test=config",
+  "+test=config +ring_ns=3.992",
+  "+test=config +ring_ratio=4.5",
   "+test=config +ring_ratio=6",
   "+test=resets",
+  "+test=resets +ring_ns=3.992",
+  "+test=resets +ring_ratio=4.5",
   "+test=resets +ring_ratio=6",
   "+test=shift",
 ]

@@ -76,31 +76,50 @@ module tif_tile_tb;
   // clocks
   real clk_period = 0.888889;
   real ring_period = 4.0;
-  int ring_ratio = 0;
+  real ring_ratio = 0.0;
+  int ring_half_cycles = 0;
   bit clk_running = 1'b1;
   bit ring_running = 1'b1;
   bit scan_running = 1'b0;
 
+  // Every delay is rounded to the picosecond, so clk runs at 0.888 ns and not at 0.888889 ns. The
+  // periods are kept on that grid so that the windows below use the clocks that actually run. At
+  // 0.888 ns the default 4 ns ring_clk is 4 ps a period slower than 4.5 clk periods and drifts.
+  function automatic real on_grid(real period);
+    return 2.0 * $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // A ring_ratio whose half period is whole clk cycles (6) counts clk edges. Any other ratio runs
+  // ring_clk free on the same grid, which locks only if its half period is whole picoseconds. The 9:2
+  // lock (4.5) is therefore at 3.996 ns, 4 ps faster than the specified 4 ns and never slower.
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    void'($value$plusargs("ring_ratio=%d", ring_ratio));
-    if (ring_ratio > 0) ring_period = ring_ratio * clk_period;
-    forever begin
-      #(clk_period / 2.0);
-      clk = clk_running ? ~clk : 1'b0;
-    end
-  end
-
-  // ring_clk starts off the clk grid, as it is asynchronous
-  initial begin
-    void'($value$plusargs("ring_ratio=%d", ring_ratio));
-    if (ring_ratio == 0) begin
-      #0.3;
-      forever begin
-        #(ring_period / 2.0);
-        ring_clk = ring_running ? ~ring_clk : 1'b0;
+    void'($value$plusargs("ring_ns=%f", ring_period));
+    void'($value$plusargs("ring_ratio=%f", ring_ratio));
+    clk_period = on_grid(clk_period);
+    if (ring_ratio > 0.0) begin
+      ring_period = ring_ratio * clk_period;
+      if (ring_ratio / 2.0 == $floor(ring_ratio / 2.0)) ring_half_cycles = int'(ring_ratio / 2.0);
+      else if ((on_grid(ring_period) - ring_period) ** 2 > 1.0e-12) begin
+        fail($sformatf("ring_ratio %0.3f gives a ring_clk of %0.6f ns, off the picosecond grid", ring_ratio, ring_period));
       end
     end
+    ring_period = on_grid(ring_period);
+    fork
+      forever begin
+        #(clk_period / 2.0);
+        clk = clk_running ? ~clk : 1'b0;
+      end
+
+      // ring_clk starts off the clk grid, as it is asynchronous
+      if (ring_half_cycles == 0) begin
+        #0.3;
+        forever begin
+          #(ring_period / 2.0);
+          ring_clk = ring_running ? ~ring_clk : 1'b0;
+        end
+      end
+    join
   end
 
   // An exact ratio keeps the phase between the clocks fixed, so a toggle that flipped on every clk
@@ -108,15 +127,46 @@ module tif_tile_tb;
   int unsigned ratio_count = 0;
 
   always @(posedge clk) begin
-    if (ring_ratio > 0) begin
+    if (ring_half_cycles > 0) begin
       ratio_count = ratio_count + 1;
-      if (ratio_count == ring_ratio / 2) begin
+      if (ratio_count == ring_half_cycles) begin
         ratio_count = 0;
         #0.3;
         ring_clk = ring_running ? ~ring_clk : 1'b0;
       end
     end
   end
+
+  // phases of the ring_clk rises after a clk rise
+  realtime clk_rise_time = -1.0;
+  bit ring_phases [int];
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(posedge ring_clk) begin
+    if (clk_running && clk_rise_time >= 0.0) begin
+      ring_phases[int'(($realtime - clk_rise_time) * 1000.0) % int'(clk_period * 1000.0)] = 1'b1;
+    end
+  end
+
+  function automatic int widest_phase_gap();
+    int period_ps;
+    int first;
+    int phase;
+    int previous;
+    int gap;
+    period_ps = int'(clk_period * 1000.0);
+    if (!ring_phases.first(first)) return period_ps;
+    phase = first;
+    previous = first;
+    gap = 0;
+    while (ring_phases.next(phase)) begin
+      if (phase - previous > gap) gap = phase - previous;
+      previous = phase;
+    end
+    if (first + period_ps - previous > gap) gap = first + period_ps - previous;
+    return gap;
+  endfunction
 
   initial begin
     forever begin
@@ -1238,6 +1288,8 @@ module tif_tile_tb;
              requests_judged, idle_judged, fills_sent, ring_bytes_judged, reads_judged, status_reads, writes_seen);
     $display("ready rose %0d times, at most %0d cycles after rst fell; shift moves ring %0d clk %0d",
              ready_rises, ready_wait_max, ring_moves, hit_moves);
+    $display("ring_clk %0.3f ns, clk %0.3f ns, ring_clk rises at %0d phases of clk, widest gap %0d ps",
+             ring_period, clk_period, ring_phases.size(), widest_phase_gap());
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
