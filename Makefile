@@ -15,6 +15,7 @@ include mk/own_checks.mk
 include mk/flat_timing.mk
 include tests/cases/floorplan.mk
 include mk/handoff.mk
+include mk/pictures.mk
 include tests/cases/tile_bench.mk
 
 # the project's test command, run by CI, one step after another

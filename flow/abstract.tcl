@@ -41,6 +41,19 @@ read_sdc $sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# The model is timed from the edge that the top's column buffers give every tile clock pin
+# (clk in the release run of commit 01aa987: 21 to 23 ps at SS, 15 to 16 ps at TT, 12 to
+# 13 ps at FF), not from an ideal one. Its ring_clk pins then saw up to 99 ps from distant
+# drivers, and the ring hops read up to 14 ps worse in flat timing than through the view.
+# The clock pins carry a limit on their transition, which the top must meet.
+set clock_transition [dict get {SS 22 TT 16 FF 13} $corner]
+set clock_transition_limit [dict get {SS 35 TT 28 FF 22} $corner]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set_input_transition $clock_transition [get_ports [get_full_name $source]]
+  }
+}
+
 # parasitics
 source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)]} {
@@ -60,6 +73,8 @@ set_clock_latency -source 0 [all_clocks]
 # views
 set lib $out/tif_tile_$corner.lib
 write_timing_model -library_name tif_tile_$corner -cell_name tif_tile $lib
+source flow/model_checks.tcl
+model_check_derates $lib {clk ring_clk} [expr {$corner eq "FF"}] {5 20 50 100}
 
 # Before the tree is built, write_timing_model still times the unbuffered clock nets as a
 # clock tree path (hundreds of ps), which the top would subtract from every arc. Those
@@ -115,6 +130,8 @@ foreach line [split $text "\n"] {
     if {$pending_pin ni {clk ring_clk scan_clk}} {
       lappend edited "${indent}max_transition : $input_transition;"
       incr limited
+    } else {
+      lappend edited "${indent}max_transition : $clock_transition_limit;"
     }
     unset pending_pin
   }

@@ -200,7 +200,7 @@ view_environment = ODB=$(BUILD)/$(1)/11_eco.odb SPEF=$(BUILD)/$(1)/11_eco.spef A
   SDC=constraints/$(1)_flow.sdc
 
 $(BUILD)/tif_tile/views.hash: $(BUILD)/tif_tile/11_eco.odb FORCE
-	$(call flow_stamp,$@,$< $(BUILD)/tif_tile/11_eco.spef flow/abstract.tcl flow/platform.tcl constraints/tif_tile_flow.sdc)
+	$(call flow_stamp,$@,$< $(BUILD)/tif_tile/11_eco.spef flow/abstract.tcl flow/model_checks.tcl flow/platform.tcl constraints/tif_tile_flow.sdc)
 
 $(call view_files,tif_tile) &: $(BUILD)/tif_tile/views.hash
 	$(call flow_run,tif_tile,views_TT,CORNER=TT $(call view_environment,tif_tile) $(OPENROAD) -no_init -exit flow/abstract.tcl)

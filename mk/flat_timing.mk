@@ -92,14 +92,18 @@ check-flat-timing-fault:
 # Liberty views against flat timing
 # For each mode and check, one flat session, one session of the top on the tile's views as
 # its sign-off reads it, and one of a wrapper around the top's own view, which takes the flat
-# session's constraints and reference arrivals. The target reports and fails only for a
-# session that does not run or ends without its results.
+# session's constraints and reference arrivals. scripts/view_agreement.py fails a view that
+# reads more than VIEW_AGREEMENT_LIMIT_PS above flat timing on any tile pin group or port
+# group, or more than VIEW_AGREEMENT_PESSIMISM_PS below it on a clk group in the functional
+# mode, and any session that does not run or ends without its results.
 OPENROAD ?= openroad
 PYTHON ?= python3
-.PHONY: check-view-agreement check-view-agreement-fault
+.PHONY: check-view-agreement check-view-agreement-fault check-view-agreement-optimistic
 VIEW_AGREEMENT_OUT ?= $(BUILD)/own_checks/view_agreement
 VIEW_AGREEMENT_RUNS := func_setup_SS func_hold_FF shift_setup_SS shift_hold_FF
 VIEW_AGREEMENT_TIMEOUT ?= 1500
+VIEW_AGREEMENT_LIMIT_PS ?= 5.0
+VIEW_AGREEMENT_PESSIMISM_PS ?= 20.0
 VIEW_AGREEMENT_SDC_func ?= constraints/tif_top_flat_func.sdc
 VIEW_AGREEMENT_SDC_shift ?=
 view_top_netlist = $(or $(TOP_NETLIST),$(BUILD)/tif_top/11_eco.v)
@@ -115,6 +119,9 @@ view_tile_views = $(VIEW_AGREEMENT_TILE_VIEWS)
 view_top_views = $(VIEW_AGREEMENT_TOP_VIEWS)
 view_inputs = $(view_top_netlist) $(view_top_spef) $(view_top_odb) $(view_tile_netlist) $(view_tile_spef) \
   $(foreach corner,SS FF,$(view_tile_views)/tif_tile_$(corner).lib $(view_top_views)/tif_top_$(corner).lib)
+# the files a flat session of the mode reads, besides the kit's
+view_flat_inputs = $(view_top_netlist) $(view_top_spef) $(view_tile_netlist) $(view_tile_spef) \
+  constraints/tif_top_$(1).sdc $(VIEW_AGREEMENT_SDC_$(1)) scripts/view_agreement.tcl flow/platform.tcl
 
 # Reading the shift constraints takes most of a flat session's time, and all of it in one
 # thread, so at most 6 threads run: the two shift sessions with 2, every other with 1.
@@ -125,9 +132,14 @@ view_run_mode = $(word 1,$(subst _, ,$(1)))
 view_run_check = $(word 2,$(subst _, ,$(1)))
 view_run_corner = $(word 3,$(subst _, ,$(1)))
 
-# one session: kind, run, environment, command
+view_agreement_judge = $(PYTHON) scripts/view_agreement.py --limit $(VIEW_AGREEMENT_LIMIT_PS) \
+  --pessimism $(VIEW_AGREEMENT_PESSIMISM_PS)
+
+# one session: kind, run, environment, command, and the files whose size and time go to
+# RUN.KIND.inputs
 # Its exit status and run time go to RUN.KIND.status, for the summary to judge.
 view_agreement_session = @mkdir -p $(VIEW_AGREEMENT_OUT); rm -f $(VIEW_AGREEMENT_OUT)/$(2).$(1).*; start=$$(date +%s); \
+  $(if $(5),stat -L -c '%n %s %Y' $(5) > $(VIEW_AGREEMENT_OUT)/$(2).$(1).inputs 2>&1;) \
   SESSION=$(1) MODE=$(call view_run_mode,$(2)) CHECK=$(call view_run_check,$(2)) CORNER=$(call view_run_corner,$(2)) \
     OUT=$(VIEW_AGREEMENT_OUT)/$(2).$(1).tsv FLOW_HOME=$(FLOW_HOME) $(3) \
     timeout $(VIEW_AGREEMENT_TIMEOUT) $(4) > $(VIEW_AGREEMENT_OUT)/$(2).$(1).log 2>&1; \
@@ -138,7 +150,8 @@ view_agreement_session = @mkdir -p $(VIEW_AGREEMENT_OUT); rm -f $(VIEW_AGREEMENT
 view-agreement-flat-%:
 	$(call view_agreement_session,flat,$*,TOP_NETLIST=$(view_top_netlist) TOP_SPEF=$(view_top_spef) \
 	  TILE_NETLIST=$(view_tile_netlist) TILE_SPEF=$(view_tile_spef) CASE_SDC="$(VIEW_AGREEMENT_SDC_$(call view_run_mode,$*))",\
-	  $(STA) -no_init -threads $(call view_flat_threads,$(call view_run_mode,$*)) -exit scripts/view_agreement.tcl)
+	  $(STA) -no_init -threads $(call view_flat_threads,$(call view_run_mode,$*)) -exit scripts/view_agreement.tcl,\
+	  $(call view_flat_inputs,$(call view_run_mode,$*)))
 
 view-agreement-top-%:
 	$(call view_agreement_session,top,$*,ODB=$(view_top_odb) SPEF=$(view_top_spef) \
@@ -158,11 +171,9 @@ check-view-agreement:
 	  $(flat_timing_make) -j $(VIEW_AGREEMENT_JOBS) $(addprefix view-agreement-wrapper-,$(VIEW_AGREEMENT_RUNS)) \
 	    $(addprefix view-agreement-top-,$(VIEW_AGREEMENT_RUNS)); \
 	  echo "sessions $$(( $$(date +%s) - start )) s" > $(VIEW_AGREEMENT_OUT)/run_time.txt
-	@$(PYTHON) scripts/view_agreement.py --dir $(VIEW_AGREEMENT_OUT) $(addprefix --run ,$(VIEW_AGREEMENT_RUNS)) \
-	  --summary $(VIEW_AGREEMENT_OUT)/summary.txt --details $(VIEW_AGREEMENT_OUT)/details.txt; status=$$?; \
-	  stat -L -c '%n %s %Y' $(view_inputs) 2>&1 | cmp -s - $(VIEW_AGREEMENT_OUT)/inputs.txt || \
-	    { echo "FAIL inputs: a netlist, SPEF, database or view changed during the run" | tee -a $(VIEW_AGREEMENT_OUT)/summary.txt; status=1; }; \
-	  exit $$status
+	@changed=$$(stat -L -c '%n %s %Y' $(view_inputs) 2>&1 | cmp -s - $(VIEW_AGREEMENT_OUT)/inputs.txt || echo --inputs-changed); \
+	  $(view_agreement_judge) --dir $(VIEW_AGREEMENT_OUT) $(addprefix --run ,$(VIEW_AGREEMENT_RUNS)) $$changed \
+	    --summary $(VIEW_AGREEMENT_OUT)/summary.txt --details $(VIEW_AGREEMENT_OUT)/details.txt
 
 # A tile view without the tile's cell must stop the top's session and fail the summary.
 VIEW_AGREEMENT_FAULT_OUT := $(VIEW_AGREEMENT_OUT)/fault
@@ -171,8 +182,37 @@ check-view-agreement-fault:
 	@rm -rf $(VIEW_AGREEMENT_FAULT_OUT)
 	@$(flat_timing_make) view-agreement-top-func_setup_SS VIEW_AGREEMENT_OUT=$(VIEW_AGREEMENT_FAULT_OUT) \
 	  VIEW_AGREEMENT_TILE_VIEWS=tests/cases/view_agreement
-	@! $(PYTHON) scripts/view_agreement.py --dir $(VIEW_AGREEMENT_FAULT_OUT) --run func_setup_SS \
+	@! $(view_agreement_judge) --dir $(VIEW_AGREEMENT_FAULT_OUT) --run func_setup_SS \
 	  --summary $(VIEW_AGREEMENT_FAULT_OUT)/summary.txt --details $(VIEW_AGREEMENT_FAULT_OUT)/details.txt
 	@grep -q '^FAIL view tif_tile func setup SS: .*top session exit status [1-9]' $(VIEW_AGREEMENT_FAULT_OUT)/summary.txt
 	@grep -q 'has no cell tif_tile' $(VIEW_AGREEMENT_FAULT_OUT)/func_setup_SS.top.log
 	@echo "PASS check-view-agreement-fault: the top's session stops on a tile view without the tile's cell"
+
+# A tile view with every setup value 10 ps below the real view's must fail on a tile's pins.
+# The flat session of check-view-agreement is taken while the files that it read are unchanged,
+# and run again otherwise.
+VIEW_AGREEMENT_OPTIMISTIC_OUT := $(VIEW_AGREEMENT_OUT)/optimistic
+view_optimistic_flat = $(VIEW_AGREEMENT_OUT)/func_setup_SS.flat
+
+check-view-agreement-optimistic:
+	@rm -rf $(VIEW_AGREEMENT_OPTIMISTIC_OUT)
+	@mkdir -p $(VIEW_AGREEMENT_OPTIMISTIC_OUT)/views
+	@if [ "$$(cut -d' ' -f1 $(view_optimistic_flat).status 2>/dev/null)" = 0 ] && \
+	    stat -L -c '%n %s %Y' $(call view_flat_inputs,func) 2>&1 | cmp -s - $(view_optimistic_flat).inputs; then \
+	  cp $(view_optimistic_flat).status $(view_optimistic_flat).tsv $(VIEW_AGREEMENT_OPTIMISTIC_OUT)/ && \
+	    echo "view-agreement func_setup_SS flat: taken from $(VIEW_AGREEMENT_OUT)"; \
+	else \
+	  $(flat_timing_make) view-agreement-flat-func_setup_SS VIEW_AGREEMENT_OUT=$(VIEW_AGREEMENT_OPTIMISTIC_OUT); \
+	fi
+	@$(PYTHON) tests/cases/view_agreement/shift_setup.py --lib $(view_tile_views)/tif_tile_SS.lib --less 10 \
+	  --out $(VIEW_AGREEMENT_OPTIMISTIC_OUT)/views/tif_tile_SS.lib
+	@$(flat_timing_make) view-agreement-top-func_setup_SS VIEW_AGREEMENT_OUT=$(VIEW_AGREEMENT_OPTIMISTIC_OUT) \
+	  VIEW_AGREEMENT_TILE_VIEWS=$(VIEW_AGREEMENT_OPTIMISTIC_OUT)/views
+	@! $(view_agreement_judge) --dir $(VIEW_AGREEMENT_OPTIMISTIC_OUT) --run func_setup_SS --level tif_tile \
+	  --summary $(VIEW_AGREEMENT_OPTIMISTIC_OUT)/summary.txt --details $(VIEW_AGREEMENT_OPTIMISTIC_OUT)/details.txt
+	@grep -q '^FAIL view tif_tile func setup SS: largest difference +[0-9.]* ps (u_tile_[0-9]* [^;]*, [1-9][0-9]* of [0-9]* tile pin groups over ' \
+	  $(VIEW_AGREEMENT_OPTIMISTIC_OUT)/summary.txt
+	@! grep -q ' session ' $(VIEW_AGREEMENT_OPTIMISTIC_OUT)/summary.txt
+	@echo "PASS check-view-agreement-optimistic: the view with 10 ps less setup fails on" \
+	  "$$(sed -n 's/^FAIL view tif_tile func setup SS: largest difference \([^ ]* ps ([^ ]* [^ ,]*\).*/\1)/p' \
+	    $(VIEW_AGREEMENT_OPTIMISTIC_OUT)/summary.txt)"

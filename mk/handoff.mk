@@ -90,7 +90,7 @@ handoff_tile_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/ti
 $(HANDOFF_WORK)/tif_top_views.hash: $(call handoff_spefs,tif_top) FORCE
 	$(call handoff_need,$(BUILD)/tif_top/11_eco.odb $(handoff_tile_libs))
 	$(call flow_stamp,$@,$(BUILD)/tif_top/11_eco.odb $(call handoff_spefs,tif_top) $(handoff_tile_libs) \
-	  constraints/tif_top_flow.sdc scripts/handoff_views.tcl scripts/handoff_session.tcl flow/platform.tcl)
+	  constraints/tif_top_flow.sdc scripts/handoff_views.tcl scripts/handoff_session.tcl flow/model_checks.tcl flow/platform.tcl)
 
 handoff_view_environment = LEVEL=tif_top CORNER=$(1) OUT=$(HANDOFF) ODB=$(BUILD)/tif_top/11_eco.odb \
   SPEF=$(HANDOFF)/tif_top_$(1).spef MACRO_LIBS=$(HANDOFF_TILE_VIEWS)/tif_tile_$(1).lib
@@ -285,8 +285,9 @@ check-handoff-sdc-fault:
 	@grep -q '^FAIL handoff_sdc tif_tile func SS' $(HANDOFF_FAULT)/compare.log
 	@echo "PASS check-handoff-sdc-fault: the moved input delay fails on $(HANDOFF_FAULT_PORT)"
 
-# the whole hand-off, each part timed, and its check
-HANDOFF_PARTS := handoff-files handoff-ir check-handoff-sdc
+# the whole hand-off, each part timed, and its checks
+# The view agreement reads the top's views in HANDOFF, so it follows the parts that write them.
+HANDOFF_PARTS := handoff-files handoff-ir check-handoff-sdc check-view-agreement check-view-agreement-optimistic
 
 handoff:
 	@mkdir -p $(HANDOFF_WORK)

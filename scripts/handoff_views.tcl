@@ -62,6 +62,12 @@ set_clock_latency -source 0 [all_clocks]
 set lib $out/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $lib
 
+# The checks get the derates that write_timing_model leaves out. Every pair of the top's
+# clocks may meet on one input (the scan phases, and clk with ring_clk across the tiles'
+# configuration shadows), so each input with checks against two clocks is looked up by clock.
+source flow/model_checks.tcl
+model_check_derates $lib [lmap clock [all_clocks] {get_full_name $clock}] [expr {$corner eq "FF"}]
+
 # The model's setup and hold at an input are scalars, timed at the slew of the SDC's driving
 # cell, so a slow edge at a data input would go unseen above. Every data input carries the
 # tile views' transition limit, which the level above must meet.

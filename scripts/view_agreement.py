@@ -1,9 +1,35 @@
 #!/usr/bin/env python3
-"""Compare the Liberty views' slacks with flat timing, from the sessions of scripts/view_agreement.tcl."""
+"""Judge the Liberty views' slacks against flat timing, from the sessions of scripts/view_agreement.tcl."""
 
 import argparse
 import sys
+from dataclasses import dataclass
 from pathlib import Path
+
+LEVELS = ("tif_tile", "tif_top")
+
+# groups on clk, judged for pessimism in the functional mode
+# clk is held at 0 in shift mode, so no group is judged there. The ring groups are on ring_clk,
+# and the top's reset group holds rst_n and ring_rst_n, which set_max_delay bounds.
+CLK_GROUPS = {
+    "tif_tile": ("req", "fill", "hit_cores", "ready", "rst", "scan_in", "scan_out"),
+    "tif_top": ("inv", "inv_ready", "fill", "fill_ready", "target", "scan_in", "scan_out"),
+}
+CLK_MODES = ("func",)
+
+
+@dataclass
+class Row:
+    name: str
+    group: str
+    view: float
+    flat: float
+    path: str
+
+    @property
+    def difference(self):
+        # judged as shown, to 0.1 ps
+        return round(self.view - self.flat, 1)
 
 
 def read_session(base, kind, run):
@@ -34,28 +60,6 @@ def signed(value):
     return f"{value:+.1f}"
 
 
-def compare(pairs):
-    """Largest difference by size over pairs of (key, view slack, flat slack), and the one-sided keys."""
-    largest = None
-    one_sided = []
-    for key, view, flat in pairs:
-        if view is None and flat is None:
-            continue
-        if view is None or flat is None:
-            one_sided.append((key, view, flat))
-            continue
-        difference = view - flat
-        if largest is None or abs(difference) > abs(largest[1]):
-            largest = (key, difference, view, flat)
-    return largest, one_sided
-
-
-def describe_one_sided(one_sided, view_name):
-    names = ", ".join(" ".join(key) for key, view, flat in one_sided[:4])
-    more = "" if len(one_sided) <= 4 else f" and {len(one_sided) - 4} more"
-    return f"{len(one_sided)} timed in one session only ({names}{more}; {view_name} or flat without a path)"
-
-
 def references(rows):
     return {row[1]: (float(row[3]), float(row[4])) for row in rows if row[0] == "reference"}
 
@@ -74,7 +78,47 @@ def moved_slack(row, check, top_references, flat_references):
     return value
 
 
-def tile_view(run, flat_rows, top_rows, details):
+def listing(names):
+    shown = ", ".join(names[:4])
+    return shown + ("" if len(names) <= 4 else f" and {len(names) - 4} more")
+
+
+def verdict(level, run, rows, uncompared, noun, limit, pessimism):
+    """One verdict line over the compared rows, with the names of the rows that could not be compared."""
+    mode, check, corner = run
+    title = f"view {level} {mode} {check} {corner}"
+    if not rows:
+        return f"FAIL {title}: no {noun} timed in both sessions"
+    failed = bool(uncompared)
+
+    worst = max(rows, key=lambda row: row.difference)
+    over = [row for row in rows if row.difference > limit]
+    failed |= bool(over)
+    parts = [f"largest difference {signed(worst.difference)} ps ({worst.name}, {worst.path}),"
+             f" {len(over)} of {len(rows)} {noun} over {signed(limit)} ps"]
+
+    if mode in CLK_MODES:
+        clk_rows = [row for row in rows if row.group in CLK_GROUPS[level]]
+        if clk_rows:
+            least = min(clk_rows, key=lambda row: row.difference)
+            under = [row for row in clk_rows if row.difference < -pessimism]
+            failed |= bool(under)
+            parts.append(f"smallest on clk paths {signed(least.difference)} ps ({least.name}, {least.path}),"
+                         f" {len(under)} of {len(clk_rows)} under {signed(-pessimism)} ps")
+        else:
+            failed = True
+            parts.append("no clk path group timed in both sessions")
+    else:
+        least = min(rows, key=lambda row: row.difference)
+        parts.append(f"smallest {signed(least.difference)} ps ({least.name}), not judged, clk being stopped"
+                     f" in {mode} mode")
+
+    if uncompared:
+        parts.append(f"{len(uncompared)} {noun} not compared ({listing(uncompared)})")
+    return f"{'FAIL' if failed else 'PASS'} {title}: " + "; ".join(parts)
+
+
+def tile_view(run, flat_rows, top_rows, details, limit, pessimism):
     mode, check, corner = run
     flat = {(row[1], row[2]): row for row in flat_rows if row[0] == "tile"}
     top = {(row[1], row[2]): row for row in top_rows if row[0] == "tile"}
@@ -83,38 +127,53 @@ def tile_view(run, flat_rows, top_rows, details):
     top_references = references(top_rows)
     flat_references = references(flat_rows)
 
-    # Paths at a top port count from the budgets' reference, which lies at the mean arrival over
-    # the top's own registers in the sign-off and over every register in flat timing. Those are
-    # compared once the sign-off's budget is moved to flat timing's reference.
-    at_ports = {key for key in flat if flat[key][6:8] != ["-", "-"] or top[key][6:8] != ["-", "-"]}
-    between = [(key, slack(top[key][3]), slack(flat[key][3])) for key in flat if key not in at_ports]
-    moved = [(key, moved_slack(top[key], check, top_references, flat_references), slack(flat[key][3]))
-             for key in flat if key in at_ports]
-    largest, one_sided = compare(between)
-    largest_moved, one_sided_moved = compare(moved)
-    one_sided += one_sided_moved
-    if largest is None and largest_moved is None:
-        return f"FAIL view tif_tile {mode} {check} {corner}: no tile pin group timed in both sessions"
+    # Paths between registers compare as read. A path at a top port has its budget counted from
+    # the mean clock arrival over the top's own registers in the sign-off, and over every register
+    # in flat timing, so the sign-off's budget is first moved to flat timing's reference. That is
+    # like for like only where both sessions' paths meet a port at the same end with the same
+    # budget clock. Any other pair, or a group timed in one session only, is not compared and fails.
+    rows = []
+    uncompared = []
+    moved = {}
+    for key, flat_row in flat.items():
+        top_row = top[key]
+        view, flat_slack = slack(top_row[3]), slack(flat_row[3])
+        if view is None and flat_slack is None:
+            continue
+        name = " ".join(key)
+        if view is None or flat_slack is None:
+            uncompared.append(f"{name} timed in the {'flat' if view is None else 'view'} session only")
+            continue
+        ports = flat_row[6:8]
+        if ports != ["-", "-"] or top_row[6:8] != ["-", "-"]:
+            if top_row[6:8] != ports:
+                uncompared.append(f"{name} at ports {'/'.join(top_row[6:8])} in the view,"
+                                  f" {'/'.join(ports)} in flat timing")
+                continue
+            view = moved_slack(top_row, check, top_references, flat_references)
+            moved[key] = view
+        rows.append(Row(name, key[1], view, flat_slack, f"{flat_row[4]} -> {flat_row[5]}"))
+
+    line = verdict("tif_tile", run, rows, uncompared, "tile pin groups", limit, pessimism)
 
     details.append(f"tile view, {mode} {check} {corner}: slack in ps through each tile's pins, sign-off view and flat")
-    details.append(f"{'group':<10} {'largest':>9} {'tile':<9} {'view':>9} {'moved':>9} {'flat':>9}  flat path")
+    details.append(f"{'group':<10} {'most':>9} {'tile':<9} {'view':>9} {'moved':>9} {'flat':>9}  flat path")
     groups = list(dict.fromkeys(key[1] for key in flat))
     for group in groups:
-        group_largest, _ = compare([pair for pair in between + moved if pair[0][1] == group])
-        if group_largest is None:
+        members = [row for row in rows if row.group == group]
+        if not members:
             details.append(f"{group:<10} {'-':>9}")
             continue
-        (tile, _), difference, view, flat_slack = group_largest
-        key = (tile, group)
-        shown = f"{view:>9.1f}" if key in at_ports else f"{'':>9}"
-        details.append(f"{group:<10} {signed(difference):>9} {tile:<9} {float(top[key][3]):>9.1f} {shown}"
-                       f" {flat_slack:>9.1f}  {flat[key][4]} -> {flat[key][5]}")
-    for key, view, flat_slack in one_sided:
-        details.append(f"one session only: {' '.join(key)} view {view} flat {flat_slack}")
+        row = max(members, key=lambda member: member.difference)
+        key = tuple(row.name.split())
+        shown = f"{moved[key]:>9.1f}" if key in moved else f"{'':>9}"
+        details.append(f"{group:<10} {signed(row.difference):>9} {key[0]:<9} {float(top[key][3]):>9.1f} {shown}"
+                       f" {row.flat:>9.1f}  {row.path}")
+    for text in uncompared:
+        details.append(f"not compared: {text}")
     tiles = list(dict.fromkeys(key[0] for key in flat))
-    differences = {key: view - flat_slack for key, view, flat_slack in between + moved
-                   if view is not None and flat_slack is not None}
-    details.append(f"difference in ps by tile, view less flat ({'moved' if moved else 'as read'} at top ports)")
+    differences = {tuple(row.name.split()): row.difference for row in rows}
+    details.append("difference in ps by tile, view less flat (moved at top ports)")
     details.append(f"{'group':<10} " + " ".join(f"{tile:>9}" for tile in tiles))
     for group in groups:
         cells = [f"{signed(differences[(tile, group)]):>9}" if (tile, group) in differences else f"{'-':>9}"
@@ -123,59 +182,65 @@ def tile_view(run, flat_rows, top_rows, details):
     for name, table in (("sign-off", top_references), ("flat", flat_references)):
         for clock, (early, late) in table.items():
             details.append(f"{name} reference {clock}: early {early:.2f} ps, late {late:.2f} ps from the clock edge")
-    details.append("moved: the sign-off's slack of a path at a top port with its budget counted from flat timing's"
-                   " reference; a clock without a reference in the sign-off counts from its edge")
+    details.append("most: the most optimistic tile of the group; moved: the sign-off's slack of a path at a top port"
+                   " with its budget counted from flat timing's reference, a clock without a reference in the"
+                   " sign-off counting from its edge")
+    if mode in CLK_MODES:
+        details.append(f"clk paths, judged for pessimism: {', '.join(CLK_GROUPS['tif_tile'])}")
+    views = [slack(row[3]) for row in top.values() if slack(row[3]) is not None]
+    flats = [slack(row[3]) for row in flat.values() if slack(row[3]) is not None]
+    if views and flats:
+        details.append(f"worst over all tile pins: view {signed(min(views))} ps, flat {signed(min(flats))} ps")
+    if moved:
+        key = max(moved, key=lambda key: float(top[key][3]) - float(flat[key][3]))
+        details.append(f"at top ports as read, not judged: up to {signed(float(top[key][3]) - float(flat[key][3]))} ps"
+                       f" ({' '.join(key)}), the references being apart")
+    details.append(line)
     details.append("")
-
-    pairs = [(key, slack(top[key][3]), slack(flat[key][3])) for key in flat]
-    worst_view = min(value for _, value, _ in pairs if value is not None)
-    worst_flat = min(value for _, _, value in pairs if value is not None)
-    if largest is None:
-        line = f"view tif_tile {mode} {check} {corner}: no group timed between registers in both sessions"
-    else:
-        (tile, group), difference, view, flat_slack = largest
-        line = (f"view tif_tile {mode} {check} {corner}: largest difference {signed(difference)} ps ({tile} {group}),"
-                f" sign-off view {signed(view)} ps, flat {signed(flat_slack)} ps worst")
-    line += f"; worst over all tile pins view {signed(worst_view)} ps, flat {signed(worst_flat)} ps"
-    if largest_moved is not None:
-        (tile, group), difference, view, flat_slack = largest_moved
-        raw = float(top[(tile, group)][3]) - flat_slack
-        line += (f"; at top ports {signed(difference)} ps ({tile} {group}) with the sign-off's budgets moved to"
-                 f" flat timing's reference, {signed(raw)} ps as read")
-    if one_sided:
-        line += "; " + describe_one_sided(one_sided, "view")
     return line
 
 
-def top_view(run, flat_rows, wrapper_rows, details):
+def top_view(run, flat_rows, wrapper_rows, details, limit, pessimism):
     mode, check, corner = run
     flat = {row[1]: row for row in flat_rows if row[0] == "port"}
     wrapper = {row[1]: row for row in wrapper_rows if row[0] == "port"}
     if set(flat) != set(wrapper):
         return f"FAIL view tif_top {mode} {check} {corner}: the sessions list other port groups"
-    pairs = [((group,), slack(wrapper[group][2]), slack(flat[group][2])) for group in flat]
-    largest, one_sided = compare(pairs)
-    if largest is None:
-        return f"FAIL view tif_top {mode} {check} {corner}: no port group timed in both sessions"
+
+    # The wrapper takes flat timing's budgets moved to the clock's edge at its ports, so every
+    # port group compares as read.
+    rows = []
+    uncompared = []
+    for group, flat_row in flat.items():
+        view, flat_slack = slack(wrapper[group][2]), slack(flat_row[2])
+        if view is None and flat_slack is None:
+            continue
+        if view is None or flat_slack is None:
+            uncompared.append(f"{group} timed in the {'flat' if view is None else 'wrapper'} session only")
+            continue
+        rows.append(Row(group, group, view, flat_slack, f"{flat_row[4]} -> {flat_row[5]}"))
+
+    line = verdict("tif_top", run, rows, uncompared, "port groups", limit, pessimism)
 
     details.append(f"top view, {mode} {check} {corner}: worst slack in ps at each port group, wrapper and flat")
     details.append(f"{'group':<11} {'wrapper':>9} {'flat':>9} {'diff':>9}  wrapper port, flat path")
-    for (group,), view, flat_slack in pairs:
+    for group, flat_row in flat.items():
+        view, flat_slack = slack(wrapper[group][2]), slack(flat_row[2])
         if view is None or flat_slack is None:
-            details.append(f"{group:<11} {str(view):>9} {str(flat_slack):>9}")
+            details.append(f"{group:<11} {'-' if view is None else f'{view:.1f}':>9}"
+                           f" {'-' if flat_slack is None else f'{flat_slack:.1f}':>9}")
             continue
-        details.append(f"{group:<11} {view:>9.1f} {flat_slack:>9.1f} {signed(view - flat_slack):>9}"
-                       f"  {wrapper[group][3]}, {flat[group][4]} -> {flat[group][5]}")
-    references = [row for row in flat_rows if row[0] == "reference"]
-    for row in references:
-        details.append(f"reference {row[1]}: {row[2]}, early {row[3]} ps, late {row[4]} ps from the clock edge")
+        details.append(f"{group:<11} {view:>9.1f} {flat_slack:>9.1f} {signed(round(view - flat_slack, 1)):>9}"
+                       f"  {wrapper[group][3]}, {flat_row[4]} -> {flat_row[5]}")
+    for text in uncompared:
+        details.append(f"not compared: {text}")
+    for row in flat_rows:
+        if row[0] == "reference":
+            details.append(f"reference {row[1]}: {row[2]}, early {row[3]} ps, late {row[4]} ps from the clock edge")
+    if mode in CLK_MODES:
+        details.append(f"clk paths, judged for pessimism: {', '.join(CLK_GROUPS['tif_top'])}")
+    details.append(line)
     details.append("")
-
-    (group,), difference, view, flat_slack = largest
-    line = (f"view tif_top {mode} {check} {corner}: largest difference {signed(difference)} ps ({group}),"
-            f" wrapper {signed(view)} ps, flat {signed(flat_slack)} ps worst")
-    if one_sided:
-        line += "; " + describe_one_sided(one_sided, "wrapper")
     return line
 
 
@@ -183,40 +248,52 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, type=Path, help="folder of the sessions' files")
     parser.add_argument("--run", action="append", required=True, help="MODE_CHECK_CORNER, e.g. func_setup_SS")
+    parser.add_argument("--level", action="append", choices=LEVELS, help="view to judge, both by default")
+    parser.add_argument("--limit", type=float, required=True, help="ps the view may read above flat timing")
+    parser.add_argument("--pessimism", type=float, required=True,
+                        help="ps the view may read below flat timing on clk paths")
+    parser.add_argument("--inputs-changed", action="store_true", help="the sessions' inputs changed during the run")
     parser.add_argument("--summary", required=True, type=Path)
     parser.add_argument("--details", required=True, type=Path)
     arguments = parser.parse_args()
+    levels = arguments.level or LEVELS
+    limits = (arguments.limit, arguments.pessimism)
 
     lines = []
     details = [f"generated by scripts/view_agreement.py from the sessions in {arguments.dir}", ""]
     for name in arguments.run:
         run = name.split("_")
+        if len(run) != 3:
+            parser.error(f"run {name} is not MODE_CHECK_CORNER")
         base = arguments.dir / name
-        flat, flat_problem = read_session(base, "flat", run)
-        top, top_problem = read_session(base, "top", run)
-        wrapper, wrapper_problem = read_session(base, "wrapper", run)
         mode, check, corner = run
+        flat, flat_problem = read_session(base, "flat", run)
         times = []
         for kind in ("flat", "top", "wrapper"):
             status_file = base.with_name(f"{base.name}.{kind}.status")
             status = status_file.read_text().split() if status_file.exists() else []
             times.append(f"{kind} {status[1]} s" if len(status) > 1 else f"{kind} not run")
         details.append(f"sessions {mode} {check} {corner}: {', '.join(times)}")
-        problems = [problem for problem in (flat_problem, top_problem) if problem]
-        if problems:
-            lines.append(f"FAIL view tif_tile {mode} {check} {corner}: {'; '.join(problems)}")
-        else:
-            lines.append(tile_view(run, flat, top, details))
-        problems = [problem for problem in (flat_problem, wrapper_problem) if problem]
-        if problems:
-            lines.append(f"FAIL view tif_top {mode} {check} {corner}: {'; '.join(problems)}")
-        else:
-            lines.append(top_view(run, flat, wrapper, details))
+        for level, kind, judge in (("tif_tile", "top", tile_view), ("tif_top", "wrapper", top_view)):
+            if level not in levels:
+                continue
+            rows, problem = read_session(base, kind, run)
+            problems = [text for text in (flat_problem, problem) if text]
+            if problems:
+                lines.append(f"FAIL view {level} {mode} {check} {corner}: {'; '.join(problems)}")
+            else:
+                lines.append(judge(run, flat, rows, details, *limits))
+
+    if arguments.inputs_changed:
+        lines.append("FAIL inputs: a netlist, SPEF, database or view changed during the run")
+    failures = sum(line.startswith("FAIL") for line in lines)
+    lines.append(f"{'FAIL' if failures else 'PASS'} view agreement: {failures} of {len(lines)} verdicts fail,"
+                 f" limits {signed(arguments.limit)} ps and {signed(-arguments.pessimism)} ps on clk paths")
 
     arguments.summary.write_text("\n".join(lines) + "\n")
     arguments.details.write_text("\n".join(details) + "\n")
     print("\n".join(lines))
-    return 1 if any(line.startswith("FAIL") for line in lines) else 0
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -17,7 +17,7 @@ abstract_environment = ODB=$(TILE_ODB) $(if $(TILE_SPEF),SPEF=$(TILE_SPEF)) ABST
 # abstract, one corner a session
 # The slow corner goes last, because that session also writes the LEF.
 $(BUILD)/tif_top/abstract.hash: $(TILE_ODB) FORCE
-	$(call flow_stamp,$@,$(TILE_ODB) $(TILE_SPEF) flow/abstract.tcl flow/platform.tcl constraints/tif_tile_flow.sdc)
+	$(call flow_stamp,$@,$(TILE_ODB) $(TILE_SPEF) flow/abstract.tcl flow/model_checks.tcl flow/platform.tcl constraints/tif_tile_flow.sdc)
 
 $(TILE_ABSTRACT)/tif_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_ABSTRACT)/tif_tile_$(corner).lib) &: \
     $(BUILD)/tif_top/abstract.hash
