@@ -83,12 +83,40 @@ legalize
 check_placement -verbose
 global_route -end_incremental
 
-file delete $out/reports/11_eco_drc.rpt
-detailed_route -output_drc $out/reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set markers [drc_markers $out/reports/11_eco_drc.rpt]
-if {$markers > 0} {
-  write_db $out/11_eco_markers.odb
-  error "eco: $markers markers left, see $out/reports/11_eco_drc.rpt"
+proc eco_detailed_route {} {
+  global out
+  file delete $out/reports/11_eco_drc.rpt
+  detailed_route -output_drc $out/reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set markers [drc_markers $out/reports/11_eco_drc.rpt]
+  if {$markers > 0} {
+    write_db $out/11_eco_markers.odb
+    error "eco: $markers markers left, see $out/reports/11_eco_drc.rpt"
+  }
+}
+eco_detailed_route
+
+# The nets that lost a load to a delay buffer are routed again and move by tens of ps, so the
+# balance is read again on their extracted wires, and struck again, until no buffer is added.
+if {$cts_script ne "" && [llength [info procs eco_clock_balance]]} {
+  for {set pass 2} {$pass <= $clock_balance_passes} {incr pass} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/11_eco_balance.spef
+    read_spef_corners $out/11_eco_balance.spef
+    global_route -start_incremental
+    set added [eco_clock_balance $out/reports/11_clock_balance_$pass.txt]
+    legalize
+    check_placement -verbose
+    global_route -end_incremental
+    puts "eco: clock balance pass $pass, $added delay buffers"
+    if {$added == 0} {
+      break
+    }
+    eco_detailed_route
+  }
+  if {$added > 0} {
+    error "eco: the clock balance still added $added delay buffers in pass $clock_balance_passes"
+  }
+  file delete $out/11_eco_balance.spef
 }
 
 # SLVT cells need SLVT fillers beside them, so both flavours of filler are offered.

@@ -168,7 +168,9 @@ $(BUILD)/%/10_eco.png: $(BUILD)/%/10_eco.def scripts/layout_image.py
 	  -rd lefs="$(foreach lef,$(call flow_lefs,$*),$(abspath $(lef)))")
 
 # The few loads that still see too slow an edge get a buffer of their own, and only the
-# changed nets are routed again.
+# changed nets are routed again. A level may time its whole hierarchy in between
+# (eco_reference), for the port-path repair that follows.
+eco_reference ?=
 $(BUILD)/%/11_eco.hash: $(BUILD)/%/10_eco.odb FORCE
 	$(call flow_stamp,$@,$< $(BUILD)/$*/9_final.spef flow/eco_slew.tcl flow/eco_ports.tcl constraints/$*_func.sdc \
 	  $(call flow_open,$*))
@@ -176,6 +178,7 @@ $(BUILD)/%/11_eco.hash: $(BUILD)/%/10_eco.odb FORCE
 $(BUILD)/%/11_eco.odb $(BUILD)/%/11_eco.def $(BUILD)/%/11_eco.v $(BUILD)/%/11_eco.spef &: \
     $(BUILD)/%/11_eco.hash
 	$(call flow_run,$*,11_eco,$(OPENROAD) -no_init -exit flow/eco_slew.tcl)
+	$(call eco_reference,$*)
 	$(call flow_run,$*,11_eco_ports,$(OPENROAD) -no_init -exit flow/eco_ports.tcl)
 
 $(BUILD)/%/11_eco.gds: FLOW_FLAVOURS = L SL

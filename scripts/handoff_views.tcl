@@ -52,6 +52,14 @@ read_sdc $sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# The clock ports take the edge that the sign-off's port driver gives them (clk in the release
+# run of commit 01aa987), since the model would otherwise be timed from an ideal one.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set_input_transition [dict get {SS 15 TT 10 FF 8} $corner] [get_ports [get_full_name $source]]
+  }
+}
+
 # parasitics and clocks
 # The model carries no source latency, because the level above adds its own.
 read_spef $::env(SPEF)
@@ -62,11 +70,10 @@ set_clock_latency -source 0 [all_clocks]
 set lib $out/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $lib
 
-# The checks get the derates that write_timing_model leaves out. Every pair of the top's
-# clocks may meet on one input (the scan phases, and clk with ring_clk across the tiles'
-# configuration shadows), so each input with checks against two clocks is looked up by clock.
+# The checks get the derates that write_timing_model leaves out, as tables over the input
+# edge, and the fast view takes the earliest clock-to-output paths (flow/model_checks.tcl).
 source flow/model_checks.tcl
-model_check_derates $lib [lmap clock [all_clocks] {get_full_name $clock}] [expr {$corner eq "FF"}]
+model_check_derates $lib {clk ring_clk} [expr {$corner eq "FF"}] {5 20 50 100}
 
 # The model's setup and hold at an input are scalars, timed at the slew of the SDC's driving
 # cell, so a slow edge at a data input would go unseen above. Every data input carries the

@@ -1,9 +1,35 @@
 # Flat timing counts the port budgets from the mean clock arrival over both levels, which lies
 # some 54 ps after the top's own reference at SS, so input paths that pass the top's sign-off
-# can miss there. Each register that an input reaches with less than port_path_flat_lead of
-# setup slack loses the hold buffers on its worst path where hold allows, and the path's other
-# cells then go to SLVT, whose masters keep the LVT footprints and pins. Hold is read afresh
-# after every change and kept at the ECO's margin.
+# can miss there. Each register that an input reaches with less setup slack than that lead,
+# plus port_path_margin, loses the hold buffers on its worst path where hold allows, and the
+# path's other cells then go to SLVT, whose masters keep the LVT footprints and pins. Hold is
+# read afresh after every change and kept at the ECO's margin.
+
+# The lead is that of flat timing's reference register, found on this ECO's netlist by
+# flow/tif_top/flat_reference.tcl, over this session's own, both late at SS.
+proc port_path_lead {report} {
+  set file $::out/reports/11_flat_reference.tsv
+  if {![file readable $file]} {
+    error "port paths: no $file"
+  }
+  set stream [open $file]
+  lassign [split [string trim [read $stream]] \t] clock flat_pin flat_early flat_late
+  close $stream
+  if {$clock ne "clk" || ![string is double -strict $flat_late]} {
+    error "port paths: $file gives no late arrival of clk"
+  }
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if {[llength $chosen] != 1} {
+    error "port paths: [llength $chosen] reference pins of clk in this session"
+  }
+  set pin $::clock_arrival::chosen([lindex $chosen 0])
+  set edge [sta::time_sta_ui [lindex [[get_clocks clk] waveform] 0]]
+  set own_late [expr {[get_property $pin arrival_max_rise] - $edge}]
+  set lead [expr {$flat_late - $own_late}]
+  puts $report [format "flat reference %s at %.1f ps, this session's %s at %.1f ps, lead %.1f ps" \
+    $flat_pin $flat_late [get_full_name $pin] $own_late $lead]
+  return $lead
+}
 
 # the cells along a path
 proc port_path_cells {path} {
@@ -102,10 +128,10 @@ proc output_hold {cell} {
 
 proc eco_port_paths {report_file} {
   set block [ord::get_db_block]
-  set lead $::port_path_flat_lead
   set margin $::eco_hold_margin
   set inputs [get_ports $::port_path_inputs]
   set report [open $report_file w]
+  set lead [expr {[port_path_lead $report] + $::port_path_margin}]
   puts $report "inputs [llength $inputs], setup slack wanted $lead ps, hold margin $margin ps"
 
   # hold buffers on the short paths, by name, since a removed one is gone from later lists

@@ -99,12 +99,18 @@ set place_density 0.60
 # (139.5 ps at TT once routed). At 0.8 each branch takes the sinks nearest to it, and no
 # leaf of the register tree spans more than 40 um (run record Top register tree).
 set cts_sink_args {-sink_clustering_size 10 -sink_clustering_max_diameter 30 -clustering_unbalance_ratio 0.8}
+# Leaves of more than 12 sinks or more than 20 um of sink box (width plus height) are split
+# by the tree stage (flow/tif_top/tile_clock.tcl).
+set clock_leaf_max_sinks 12
+set clock_leaf_max_span 20.0
 
 # the tiles' clk tree along the spine, built and balanced by cts_script
 set cts_script flow/tif_top/tile_clock.tcl
 set tile_clock_port clk
 set tile_clock_pin clk
 set tile_clock_buffer BUFx12_ASAP7_75t_L
+set tile_column_clock_pins {ring_clk scan_clk}
+set clock_port_buffers {ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set tile_clock_delay_buffer BUFx4_ASAP7_75t_L
 set tile_clock_trunk_step 70.0
 set tile_clock_root_offset 3.0
@@ -131,6 +137,8 @@ set clock_balance_top_spread 62.0
 set clock_balance_other_spread 80.0
 set clock_balance_tile_lead 18.0
 set clock_balance_step 20.0
+# the routed ECO's readings of the balance, each after the reroute of the last one's buffers
+set clock_balance_passes 5
 set setup_margin 0
 set cts_setup_margin 50
 set grt_setup_margin 50
@@ -144,12 +152,12 @@ set hold_margin 30
 set eco_constraints flow
 set eco_hold_margin 20
 
-# Flat timing counts the port budgets from a tile register 54.4 ps after the top's own
-# reference at SS (release run of commit 4d85001), so the routed ECO asks that much setup
-# slack and 10 ps more of the input paths (flow/tif_top/port_paths.tcl).
+# Flat timing counts the port budgets from a tile register some 54 ps after the top's own
+# reference at SS, so the routed ECO asks that lead, found on its own netlist, and 10 ps
+# more of the input paths (flow/tif_top/port_paths.tcl).
 set eco_port_script flow/tif_top/port_paths.tcl
 set port_path_inputs {inv_valid inv_data[*] fill_valid[*] fill_data[*]}
-set port_path_flat_lead 65.0
+set port_path_margin 10.0
 set min_routing_layer M2
 set max_routing_layer M7
 

@@ -58,10 +58,147 @@ proc cts_before_tree {} {
   tile_clock_detach
 }
 
+# The builder clusters no net of fewer than 200 sinks, so the register tree's leaves come
+# from its H-tree alone, and a leaf may reach 16 registers over 36 um: 58.6 ps at TT at the
+# far clock pins of the release run of commit 01aa987, against 60 ps. Each wider or larger
+# leaf is split along its longer side, each part behind a buffer like its driver at the
+# part's centre, so that every clock pin meets the limit at SS with the tree's own buffers.
+proc split_wide_leaves {report} {
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      } else {
+        set sinks {}
+        break
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] ni $::cts_buffers} continue
+
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set parts [expr {max(int(ceil([llength $sinks] / double($::clock_leaf_max_sinks))), \
+      int(ceil(($width + $height) / $::clock_leaf_max_span)))}]
+    if {$parts < 2} continue
+
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set ordered [lsort -real -index $axis $sinks]
+    set size [expr {int(ceil([llength $ordered] / double($parts)))}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      set part [lrange $ordered $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+      set loads [lmap sink $part {get_pins [iterm_name [lindex $sink 0]]}]
+      set inserted [insert_buffer -load_pins $loads -buffer_cell [$master getName] \
+        -buffer_name clock_leaf_$added -net_name clock_leaf_net_$added -location [list $x $y]]
+      foreach iterm [[$block findInst [get_full_name $inserted]] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+      incr added
+    }
+    puts $report [format "  %-50s %3d sinks over %5.1f x %5.1f um, %d parts" [$net getName] [llength $sinks] \
+      $width $height $parts]
+    incr split
+  }
+  puts $report "$split leaves split, $added buffers"
+}
+
+# The builder drives the tiles' ring_clk and scan_clk pins from wherever its branches fall,
+# up to 107 um away (99 ps at SS at u_tile_7/ring_clk in the release run of commit 01aa987),
+# and the tile views hold those pins to the edge that a column buffer gives. Each column's
+# pins of one net get a buffer of their own in the spine beside them, as clk does.
+proc tile_column_buffers {report} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![string match $::tile_pattern [$inst getName]]} continue
+    foreach pin_name $::tile_column_clock_pins {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lassign [pin_centre $iterm] x y
+      lappend ys $y
+      dict lappend groups [list [[$iterm getNet] getName] [format %.3f $x]] $iterm
+    }
+  }
+  if {[llength $ys] == 0} {
+    error "tile_clock: no tile pins of $::tile_column_clock_pins on a net"
+  }
+  set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set added 0
+  dict for {key iterms} $groups {
+    lassign $key net_name x
+    set loads [lmap iterm $iterms {get_pins [iterm_name $iterm]}]
+    set inserted [insert_buffer -load_pins $loads -buffer_cell $::tile_clock_buffer \
+      -buffer_name tile_column_clock_$added -net_name tile_column_clock_net_$added -location [list $x $spine_y]]
+    foreach iterm [[$block findInst [get_full_name $inserted]] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts $report [format "  %-40s x %7.3f um  %s" $net_name $x [join [lmap iterm $iterms {iterm_name $iterm}] { }]]
+    incr added
+  }
+  puts $report "$added column buffers for the tiles' $::tile_column_clock_pins pins"
+}
+
+# The builder puts each tree's root where its sinks are, so a west clock port drove up to
+# 300 um of wire to it (182 ps at the root of ring_clk at SS in the release run of commit
+# 01aa987). Each port but clk, whose trunk starts beside it, gets a buffer of its own there.
+proc clock_port_buffers {report} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach port_name $::clock_port_buffers {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "tile_clock: no clock port $port_name"
+    }
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [iterm_name $iterm]]
+      }
+    }
+    set box [$bterm getBBox]
+    set x [expr {[ord::dbu_to_microns [$box xCenter]] + $::tile_clock_root_offset}]
+    set y [ord::dbu_to_microns [$box yCenter]]
+    set inserted [insert_buffer -load_pins $loads -buffer_cell $::tile_clock_buffer \
+      -buffer_name clock_port_$port_name -net_name clock_port_net_$port_name -location [list $x $y]]
+    foreach iterm [[$block findInst [get_full_name $inserted]] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts $report [format "  %-12s %d loads, buffer at %.2f %.2f um" $port_name [llength $loads] $x $y]
+    incr added
+  }
+  puts $report "$added clock port buffers"
+}
+
 # The balance is struck in functional mode. With test_mode free, as the flow's SDC leaves
 # it, the registers' latest arrival is that of scan_clk0 through the clock mux until the
 # clk side passes it, and the first delay buffers seemed to add nothing.
 proc cts_after_tree {} {
+  set report [open $::out/reports/6_clock_leaves.txt w]
+  split_wide_leaves $report
+  tile_column_buffers $report
+  clock_port_buffers $report
+  close $report
   set heads [tile_clock_build]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports $::tile_clock_functional]
@@ -488,13 +625,19 @@ proc clock_balance_summary {clock floors report} {
   }
 }
 
-# The balance is struck in functional mode on the routed wires of the session's SPEF, in one
-# pass. A net that takes a new buffer loses its extracted wire until it is routed again, so
-# arrivals read after an insertion are early by that wire's delay, and a second reading in
-# the same session added buffers where none were missing.
+# The balance is struck in functional mode on the routed wires of the session's SPEF. A net
+# that takes a new buffer loses its extracted wire until it is routed again, so arrivals read
+# after an insertion are early by that wire's delay, and a second reading before the reroute
+# added buffers where none were missing. The routed ECO therefore reads them again only after
+# it has routed and extracted the changed nets (flow/eco_slew.tcl), and repeats until no sink
+# is below its floor. Returns the number of delay buffers added.
 proc eco_clock_balance {report_file} {
   set_case_analysis 0 [get_ports $::tile_clock_functional]
   set report [open $report_file w]
+  # buffer names run on across the passes of one session
+  if {![info exists ::clock_balance_named]} {
+    set ::clock_balance_named 0
+  }
   set failed [catch {
     set added 0
     foreach clock $::clock_balance_clocks {
@@ -504,9 +647,10 @@ proc eco_clock_balance {report_file} {
         [expr {$latest - $::clock_balance_tile_lead}]]
       clock_balance_summary $clock $floors $report
       set plan [clock_balance_plan $floors]
-      set count [clock_balance_insert $plan $report $added]
+      set count [clock_balance_insert $plan $report $::clock_balance_named]
       puts $report "$clock: $count delay buffers at [dict size $plan] inputs"
       incr added $count
+      incr ::clock_balance_named $count
     }
   } message]
   close $report
@@ -514,4 +658,5 @@ proc eco_clock_balance {report_file} {
   if {$failed} {
     error $message
   }
+  return $added
 }

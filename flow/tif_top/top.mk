@@ -49,21 +49,32 @@ $(BUILD)/tif_top/5_grt.odb: $(BUILD)/tif_top/5_grt.hash
 # global route repairs the rest.
 $(BUILD)/tif_top/6_cts.hash: $(BUILD)/tif_top/5_place.odb FORCE
 	$(call flow_stamp,$@,$< flow/cts.tcl flow/tif_top/tile_clock.tcl flow/tif_top/scan_hold.tcl \
-	  constraints/tif_top_flow.sdc $(call flow_open,tif_top))
+	  constraints/tif_top_flow.sdc $(tile_views) $(call flow_open,tif_top))
 
 $(BUILD)/tif_top/6_cts.odb: $(BUILD)/tif_top/6_cts.hash
 	$(call flow_run,tif_top,6_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 	$(call flow_run,tif_top,6_scan_hold,$(OPENROAD) -no_init -exit flow/tif_top/scan_hold.tcl)
 
-# Global route and the routed ECO strike the clock balances of tile_clock.tcl again.
+# Global route and the routed ECO strike the clock balances of tile_clock.tcl again. The
+# tile's views join the stamps of the stages that repair through them.
 $(BUILD)/tif_top/7_grt.hash: $(BUILD)/tif_top/6_cts.odb FORCE
 	$(call flow_stamp,$@,$< flow/grt.tcl flow/tif_top/tile_clock.tcl constraints/tif_top_flow.sdc \
-	  $(call flow_open,tif_top))
+	  $(tile_views) $(call flow_open,tif_top))
+
+# Between the two ECO sessions the whole hierarchy is timed at SS, with the routed tile's
+# netlist and parasitics, for the reference register of flat timing's port budgets.
+TILE_FINAL_NETLIST ?= $(BUILD)/tif_tile/11_eco.v
+TILE_FINAL_SPEF ?= $(BUILD)/tif_tile/11_eco.spef
+STA ?= sta
+eco_reference = $(if $(filter tif_top,$(1)),$(call flow_run,tif_top,11_flat_reference,TOP_NETLIST=$(BUILD)/tif_top/11_eco.v \
+  TOP_SPEF=$(BUILD)/tif_top/11_eco.spef TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(TILE_FINAL_SPEF) \
+  OUT=$(BUILD)/tif_top/reports/11_flat_reference.tsv $(STA) -no_init -threads 1 -exit flow/tif_top/flat_reference.tcl))
 
 $(BUILD)/tif_top/11_eco.hash: $(BUILD)/tif_top/10_eco.odb FORCE
 	$(call flow_stamp,$@,$< $(BUILD)/tif_top/9_final.spef flow/eco_slew.tcl flow/eco_ports.tcl \
-	  flow/tif_top/tile_clock.tcl flow/tif_top/port_paths.tcl \
-	  constraints/tif_top_flow.sdc $(TILE_VIEWS)/tif_tile_SS.lib $(call flow_open,tif_top))
+	  flow/tif_top/tile_clock.tcl flow/tif_top/port_paths.tcl flow/tif_top/flat_reference.tcl \
+	  constraints/tif_top_flow.sdc constraints/tif_top_func.sdc constraints/tif_top_flat_func.sdc \
+	  $(TILE_VIEWS)/tif_tile_SS.lib $(TILE_FINAL_NETLIST) $(TILE_FINAL_SPEF) $(call flow_open,tif_top))
 
 # Klayout reads the LEFs from its own working folder, so the tile's LEF path is absolute.
 $(BUILD)/tif_top/5_place.png: $(BUILD)/tif_top/5_report.hash
