@@ -157,9 +157,9 @@ proc tile_column_buffers {report} {
   puts $report "$added column buffers for the tiles' $::tile_column_clock_pins pins"
 }
 
-# The builder puts each tree's root where its sinks are, so a west clock port drove up to
-# 300 um of wire to it (182 ps at the root of ring_clk at SS in the release run of commit
-# 01aa987). Each port but clk, whose trunk starts beside it, gets a buffer of its own there.
+# The builder puts each tree's root where its sinks are, so a west clock port drove a long
+# wire to it (ring_clk 112 um, 182 ps at SS, in the release run of commit 01aa987). Each
+# port but clk, whose trunk starts beside it, gets a buffer of its own beside it.
 proc clock_port_buffers {report} {
   set block [ord::get_db_block]
   set added 0
