@@ -96,14 +96,15 @@ proc eco_detailed_route {} {
 eco_detailed_route
 
 # The nets that lost a load to a delay buffer are routed again and move by tens of ps, so the
-# balance is read again on their extracted wires, and struck again, until no buffer is added.
+# balance is read again on their extracted wires, and struck again in whole buffers, until no
+# buffer is added.
 if {$cts_script ne "" && [llength [info procs eco_clock_balance]]} {
   for {set pass 2} {$pass <= $clock_balance_passes} {incr pass} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/11_eco_balance.spef
     read_spef_corners $out/11_eco_balance.spef
     global_route -start_incremental
-    set added [eco_clock_balance $out/reports/11_clock_balance_$pass.txt]
+    set added [eco_clock_balance $out/reports/11_clock_balance_$pass.txt 0.0]
     legalize
     check_placement -verbose
     global_route -end_incremental

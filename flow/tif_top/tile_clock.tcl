@@ -538,7 +538,7 @@ proc clock_floors {clock} {
 # Each sink's shortfall is its floor less its arrival. A cell input may be delayed by the
 # least shortfall of the sinks below it, less what the inputs above it already add, in whole
 # buffers, so the chains go as high in the tree as they can and the rest is made up below.
-proc clock_balance_plan {floors} {
+proc clock_balance_plan {floors rounding} {
   set shortfall [dict create]
   set chains {}
   foreach floor $floors {
@@ -558,7 +558,7 @@ proc clock_balance_plan {floors} {
     set above 0.0
     foreach iterm $chain {
       set name [iterm_name $iterm]
-      set buffers [expr {int(floor(([dict get $shortfall $name] - $above) / $::clock_balance_step + 0.25))}]
+      set buffers [expr {int(floor(([dict get $shortfall $name] - $above) / $::clock_balance_step + $rounding))}]
       if {$buffers > 0} {
         dict set plan $name [list $iterm $buffers [expr {[dict get $shortfall $name] - $above}]]
         set above [expr {$above + $buffers * $::clock_balance_step}]
@@ -630,8 +630,12 @@ proc clock_balance_summary {clock floors report} {
 # after an insertion are early by that wire's delay, and a second reading before the reroute
 # added buffers where none were missing. The routed ECO therefore reads them again only after
 # it has routed and extracted the changed nets (flow/eco_slew.tcl), and repeats until no sink
-# is below its floor. Returns the number of delay buffers added.
-proc eco_clock_balance {report_file} {
+# is below its floor by a whole buffer. The first reading also takes a sink three quarters of
+# a buffer short (rounding 0.25). Later ones take only whole buffers, since each reroute moves
+# a few sinks by a ps or two across that threshold: in a trial build of the routed top the
+# third reading put a buffer on each of 11 registers 15.0 to 15.7 ps short. Returns the number
+# of delay buffers added.
+proc eco_clock_balance {report_file {rounding 0.25}} {
   set_case_analysis 0 [get_ports $::tile_clock_functional]
   set report [open $report_file w]
   # buffer names run on across the passes of one session
@@ -646,7 +650,7 @@ proc eco_clock_balance {report_file} {
         $clock $latest [expr {$latest - $::clock_balance_top_spread}] [expr {$latest - $::clock_balance_other_spread}] \
         [expr {$latest - $::clock_balance_tile_lead}]]
       clock_balance_summary $clock $floors $report
-      set plan [clock_balance_plan $floors]
+      set plan [clock_balance_plan $floors $rounding]
       set count [clock_balance_insert $plan $report $::clock_balance_named]
       puts $report "$clock: $count delay buffers at [dict size $plan] inputs"
       incr added $count
