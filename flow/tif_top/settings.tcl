@@ -125,15 +125,18 @@ set tile_clock_offset -10.0
 set tile_clock_functional {test_mode scan_en}
 
 # The routed ECO sets a floor under every register of the top and every tile of each clock,
-# below the top's latest register (run record Top register tree). The flat port-register
-# window is 44.4 ps either side of the mean, and the tiles' 1,616 port registers, 27 ps apart
-# within a tile, set that mean: with the tiles' latest register at most 18 ps before the top's
-# latest, the mean lies 18 to 32 ps before it, so the top's registers may start 62 ps before
-# it and keep 14 ps inside the window on each side. The top's other registers need only come
-# near the flat timing's reference for the port budgets, the registers' mean over both levels.
-# The step is a BUFx4 with a short wire at SS.
+# below the top's latest register (run record Top register tree). The port-register window is
+# 44.4 ps either side of the mean, in flat timing over both levels and in the sign-off over
+# the top's 338 port registers alone. The top's port registers are held within 35 ps of its
+# latest, and a reading leaves a register less than one step below its floor. At 62 ps they
+# spread over 98 ps before the ECO in a trial build, and 44 of them lay up to 56.2 ps from
+# their mean at SS in the sign-off. Each buffer also delays the launch of the register's own
+# paths, of which the lane targets' into the tiles had the least slack (+63 ps at SS in that
+# build), so the floor is not raised further. The top's other registers
+# need only come near the flat timing's reference for the port budgets, the registers' mean
+# over both levels. The step is a BUFx4 with a short wire at SS.
 set clock_balance_clocks {clk ring_clk}
-set clock_balance_top_spread 62.0
+set clock_balance_top_spread 35.0
 set clock_balance_other_spread 80.0
 set clock_balance_tile_lead 18.0
 set clock_balance_step 20.0
