@@ -19,12 +19,14 @@ read_spef_corners $out/11_eco.spef
 set_routing_stack
 remove_fillers
 global_route -start_incremental
-set removed [eco_port_paths $out/reports/11_port_paths.txt]
+set changed [eco_port_paths $out/reports/11_port_paths.txt]
 legalize
 check_placement -verbose
 global_route -end_incremental
 
-if {$removed > 0} {
+# A swapped master marks its nets for global route, which drops their detailed wires, so any
+# change is routed again.
+if {$changed > 0} {
   file delete $out/reports/11_eco_ports_drc.rpt
   detailed_route -output_drc $out/reports/11_eco_ports_drc.rpt -droute_end_iter 64 -verbose 1
   set markers [drc_markers $out/reports/11_eco_ports_drc.rpt]

@@ -105,14 +105,20 @@ if {$cts_script ne "" && [llength [info procs eco_clock_balance]]} {
     read_spef_corners $out/11_eco_balance.spef
     global_route -start_incremental
     set added [eco_clock_balance $out/reports/11_clock_balance_$pass.txt 0.0]
+
+    # Once the balance holds, hold is repaired again on these routed wires, since the delay
+    # buffers moved the capture of the registers behind them.
+    if {$added == 0 && $eco_hold_margin > 0} {
+      repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+    }
     legalize
     check_placement -verbose
     global_route -end_incremental
     puts "eco: clock balance pass $pass, $added delay buffers"
+    eco_detailed_route
     if {$added == 0} {
       break
     }
-    eco_detailed_route
   }
   if {$added > 0} {
     error "eco: the clock balance still added $added delay buffers in pass $clock_balance_passes"

@@ -216,7 +216,47 @@ proc eco_port_paths {report_file} {
     lassign $entry end slack
     puts $report [format "  %-50s %s ps setup after the repair" [get_full_name $end] [port_path_ps $slack]]
   }
+
+  # The output paths start at registers that the clock balance may have delayed. Flat timing
+  # counts their budgets from its later reference and reads them with more slack, so in the
+  # top alone they are held to port_path_margin, their cells going to SLVT where hold allows.
+  set outputs [get_ports $::port_path_outputs]
+  set short {}
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::port_path_margin] {
+    lappend short [list [get_property $path endpoint] [get_property $path slack] [port_path_cells $path]]
+  }
+  puts $report "outputs [llength $outputs], setup slack wanted $::port_path_margin ps, [llength $short] short"
+  foreach entry $short {
+    lassign $entry end slack cells
+    set count 0
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set twin [slvt_master $inst]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      $inst swapMaster $twin
+      if {[output_hold $cell] < $margin} {
+        $inst swapMaster $master
+        continue
+      }
+      incr count
+    }
+    incr swapped $count
+    puts $report [format "  %-50s %s ps setup, %d cells to SLVT" [get_full_name $end] [port_path_ps $slack] $count]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::port_path_margin] {
+    puts $report [format "  %-50s %s ps setup after the repair" [get_full_name [get_property $path endpoint]] \
+      [port_path_ps [get_property $path slack]]]
+  }
+
   puts $report "$removed hold buffers removed, $swapped cells to SLVT"
   close $report
-  return $removed
+  return [expr {$removed + $swapped}]
 }

@@ -126,17 +126,19 @@ set tile_clock_functional {test_mode scan_en}
 
 # The routed ECO sets a floor under every register of the top and every tile of each clock,
 # below the top's latest register (run record Top register tree). The port-register window is
-# 44.4 ps either side of the mean, in flat timing over both levels and in the sign-off over
-# the top's 338 port registers alone. The top's port registers are held within 35 ps of its
-# latest, and a reading leaves a register less than one step below its floor. At 62 ps they
-# spread over 98 ps before the ECO in a trial build, and 44 of them lay up to 56.2 ps from
-# their mean at SS in the sign-off. Each buffer also delays the launch of the register's own
-# paths, of which the lane targets' into the tiles had the least slack (+63 ps at SS in that
-# build), so the floor is not raised further. The top's other registers
-# need only come near the flat timing's reference for the port budgets, the registers' mean
-# over both levels. The step is a BUFx4 with a short wire at SS.
+# 44.4 ps either side of the mean, in flat timing over the registers at the tile pins of both
+# levels, and in the top's sign-off over the 338 registers at the top's own ports. Both kinds
+# are held within 35 ps of the top's latest, and a reading leaves a register less than one
+# step below its floor. At 62 ps, with the registers at the top's ports under the looser
+# floor of the rest, those spread over 98 ps in a trial build, and 44 lay up to 56.2 ps from
+# their mean at SS. Each buffer also delays the launch of the register's own paths: the lane
+# targets' into the tiles had the least slack (+63 ps at SS in that build), and the outputs,
+# which the port-path step then holds to its margin (flow/tif_top/port_paths.tcl). The top's
+# other registers need only come near the flat timing's reference for the port budgets, the
+# registers' mean over both levels. The step is a BUFx4 with a short wire at SS.
 set clock_balance_clocks {clk ring_clk}
 set clock_balance_top_spread 35.0
+set clock_balance_port_patterns {inv_* fill_* target_*}
 set clock_balance_other_spread 80.0
 set clock_balance_tile_lead 18.0
 set clock_balance_step 20.0
@@ -160,6 +162,7 @@ set eco_hold_margin 20
 # more of the input paths (flow/tif_top/port_paths.tcl).
 set eco_port_script flow/tif_top/port_paths.tcl
 set port_path_inputs {inv_valid inv_data[*] fill_valid[*] fill_data[*]}
+set port_path_outputs {inv_ready fill_ready target_valid target_tag[*] target_cores[*]}
 set port_path_margin 10.0
 set min_routing_layer M2
 set max_routing_layer M7

@@ -346,6 +346,29 @@ proc top_boundary_clocks {} {
   return [dict values $clocks]
 }
 
+# registers of the top at its own functional ports, whose spread the sign-off's port skew judges
+proc top_port_clocks {} {
+  set clocks {}
+  foreach port [get_ports $::clock_balance_port_patterns] {
+    if {[get_property $port direction] eq "input"} {
+      foreach end [get_fanout -from $port -endpoints_only -flat] {
+        set end_name [get_full_name $end]
+        set clock_pin [get_pins -quiet [string range $end_name 0 [string last / $end_name]-1]/CLK]
+        if {[llength $clock_pin]} {
+          dict set clocks [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    } else {
+      foreach start [get_fanin -to $port -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+          dict set clocks [get_full_name $start] $start
+        }
+      }
+    }
+  }
+  return [dict values $clocks]
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -495,11 +518,11 @@ proc clock_ancestors {iterm} {
 }
 
 # Sinks with their floors (ps): the top's flip-flops of the clock, with those on the tile
-# pins' paths held closer to the latest, and the tiles' pins, for which the view's latest
-# insertion stands for the registers inside.
+# pins' paths and at the top's own ports held closer to the latest, and the tiles' pins, for
+# which the view's latest insertion stands for the registers inside.
 proc clock_floors {clock} {
   set boundary {}
-  foreach pin [top_boundary_clocks] {
+  foreach pin [concat [top_boundary_clocks] [top_port_clocks]] {
     dict set boundary [get_full_name $pin] $::clock_balance_top_spread
   }
   set latest ""
