@@ -217,43 +217,46 @@ proc eco_port_paths {report_file} {
     puts $report [format "  %-50s %s ps setup after the repair" [get_full_name $end] [port_path_ps $slack]]
   }
 
-  # The output paths start at registers that the clock balance may have delayed. Flat timing
-  # counts their budgets from its later reference and reads them with more slack, so in the
-  # top alone they are held to port_path_margin, their cells going to SLVT where hold allows.
-  set outputs [get_ports $::port_path_outputs]
-  set short {}
-  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $::port_path_margin] {
-    lappend short [list [get_property $path endpoint] [get_property $path slack] [port_path_cells $path]]
-  }
-  puts $report "outputs [llength $outputs], setup slack wanted $::port_path_margin ps, [llength $short] short"
-  foreach entry $short {
-    lassign $entry end slack cells
-    set count 0
-    foreach cell $cells {
-      set inst [sta::sta_to_db_inst $cell]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set twin [slvt_master $inst]
-      if {$twin eq "NULL"} {
-        continue
-      }
-      set master [$inst getMaster]
-      $inst swapMaster $twin
-      if {[output_hold $cell] < $margin} {
-        $inst swapMaster $master
-        continue
-      }
-      incr count
+  # The output paths and the hops into the tiles start at registers that the clock balance may
+  # have delayed, and the top alone times them as its sign-off does. Flat timing counts the
+  # output budgets from its later reference and reads those with more slack. Each is held to
+  # port_path_margin, its cells going to SLVT where hold allows: the release run of commit
+  # 22d50d7 missed setup by 21.8 ps at SS from the delayed lane_target registers into the tiles.
+  foreach {label targets} [list outputs [get_ports $::port_path_outputs] "tile pins" [get_pins -filter "direction == input" $::tile_pattern/*]] {
+    set short {}
+    foreach path [find_timing_paths -to $targets -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $::port_path_margin] {
+      lappend short [list [get_property $path endpoint] [get_property $path slack] [port_path_cells $path]]
     }
-    incr swapped $count
-    puts $report [format "  %-50s %s ps setup, %d cells to SLVT" [get_full_name $end] [port_path_ps $slack] $count]
-  }
-  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $::port_path_margin] {
-    puts $report [format "  %-50s %s ps setup after the repair" [get_full_name [get_property $path endpoint]] \
-      [port_path_ps [get_property $path slack]]]
+    puts $report "$label [llength $targets], setup slack wanted $::port_path_margin ps, [llength $short] short"
+    foreach entry $short {
+      lassign $entry end slack cells
+      set count 0
+      foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set twin [slvt_master $inst]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        set master [$inst getMaster]
+        $inst swapMaster $twin
+        if {[output_hold $cell] < $margin} {
+          $inst swapMaster $master
+          continue
+        }
+        incr count
+      }
+      incr swapped $count
+      puts $report [format "  %-50s %s ps setup, %d cells to SLVT" [get_full_name $end] [port_path_ps $slack] $count]
+    }
+    foreach path [find_timing_paths -to $targets -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $::port_path_margin] {
+      puts $report [format "  %-50s %s ps setup after the repair" [get_full_name [get_property $path endpoint]] \
+        [port_path_ps [get_property $path slack]]]
+    }
   }
 
   puts $report "$removed hold buffers removed, $swapped cells to SLVT"
