@@ -9,7 +9,8 @@ reviewed by reading the requirements and the specification alone, and rows T1 to
 That outline was not taken, so T1 and T4 stand only as the record of it. The first full pass was then
 read against the requirements, and rows R10 to R16 are its faults. The floorplan that fixed them (tile
 90 x 65.61 um, every pin on its edge) was reviewed once more by reading the requirements and the
-specification alone, and rows T5 to T10 are its findings. Every fix below is part of the specification.
+specification alone, and rows T5 to T10 are its findings. Release 1.0 was then read against the
+requirements, and rows R17 to R20 are its faults. Every fix below is part of the specification.
 Results are those of the runs named: the bench and sign-off checks of the release run (run record
 Release run), the protocol models (``make model``) at commit 0cc4185.
 
@@ -189,10 +190,10 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        the mean over both levels, some 54 ps after the top's own reference at SS, and the release run
        of commit 4d85001 missed four fill port paths at SS by up to 34.2 ps, two of them through hold
        buffers of the global-route stage that the routed clocks no longer needed. The routed ECO now
-       asks 65 ps of setup of every invalidation and fill input path in the top alone, removing such
-       hold buffers where hold allows and putting the rest of the path on SLVT (run record Port paths
-       of the routed top). In the release run of commit 01aa987 every port path passes in both modes at
-       SS, TT and FF (worst +6.4 ps at SS, hold +41.7 ps at FF).
+       asks of every invalidation and fill input path in the top alone the lead of flat timing's
+       reference register, found on its own netlist, and 10 ps more, removing such hold buffers where
+       hold allows and putting the rest of the path on SLVT (run record Port paths of the routed top).
+       In release 1.0.1 every port path passes in both modes at SS, TT and FF (worst +0.1 ps at SS).
    * - R13
      - Ten ``lane_target`` registers of the top sat 54.7 ps from the mean arrival of the registers across
        the tile pins at SS (44.4 ps allowed), because a clock-leaf step after the tree moved them
@@ -209,9 +210,9 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        routed (in the release run of commit b570d39 the top's port registers took clk from 559.1 to 691.0
        ps at SS, and 170 of 1,939 lay outside the window), so the routed ECO balances clk and ring_clk
        once more on the extracted wires, with delay buffers ahead of the clock inputs whose registers are
-       early (run record Top register tree). In the release run flat timing puts every port register
-       within the window at SS, TT and FF (worst -40.0, +34.6 and +42.0 ps), and ``signoff`` passes at
-       both levels (clock-pin slew 58.6 ps at TT).
+       early (run record Top register tree). In release 1.0.1 flat timing puts every port register
+       within the window at SS, TT and FF (worst +40.1, +32.2 and +27.5 ps), and ``signoff`` passes at
+       both levels (clock-pin slew 32.7 ps at TT).
    * - R14
      - The shipped SDC sourced the sign-off tool's helper for its port budgets, and the top had no LEF
        or Liberty view.
@@ -239,6 +240,53 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        summary file cut off by a command meant for another run (run record Release run of commit
        b570d39), and the first, of commit 5841c60, could not read the top's netlist (run record
        Release run of commit 5841c60).
+   * - R17
+     - Chip integration times the chip through the Liberty views, which read up to 34.5 ps (tile, setup
+       on the ring hops between tiles) and 76.4 ps (top, setup on ``scan_in``) more slack than flat
+       timing of the release 1.0 layout, because ``write_timing_model`` leaves the 5% derates out.
+     - high
+     - Every check value of both views gets the difference that the derates make, as a table over the
+       input edge; the tile is timed from the edge of the top's column buffers and the FF views take the
+       earliest clock-to-output paths (run record Liberty views against the release 1.0 layout). The
+       view check fails above 5 ps of optimism and 20 ps of pessimism on clk paths, and runs in
+       ``make handoff``.
+     - ``make check-view-agreement`` failed all eight verdicts on the release 1.0 views (tile +34.5 ps,
+       top +76.4 ps). On the views of release 1.0.1 it passes all eight, every group within
+       +3.1 ps, and the case with 10 ps less setup fails as it must (run record Release run).
+   * - R18
+     - The tile's bench ran its ratio-locked crossing cases with ring_clk at 5.33 ns (six clk periods),
+       slower than the specified 4 ns, so a crossing fault seen only when a toggle falls within fewer
+       clk cycles would pass.
+     - medium
+     - The configuration and reset cases also run with ring_clk at 3.992 ns, drifting against clk and
+       reaching all 111 clk phases of 8 ps, and locked 9:2 at 3.996 ns. Both are faster than 4.5 clk
+       periods where the 4 ns runs are slower, so two ring periods in a row can hold four clk edges each.
+     - The tile bench's eleven runs, all passing (``signoff run signoff/tif_tile.toml``, coverage group,
+       and the release run); the broken shadow of ``check-tile-bench-fault`` still fails every reset run.
+   * - R19
+     - The placed pictures in ``runs/`` were of the first floorplan, and the routed top's picture showed
+       the west strip and the spine solid black.
+     - low
+     - ``make pictures`` draws both levels placed and routed from the final databases, with the top's own
+       cells coloured by kind over thin wires and a close view of the west end
+       (``scripts/layout_picture.py``).
+     - The pictures in ``runs/`` of release 1.0.1 (run record Release run).
+   * - R20
+     - Margins that a rebuild can lose with no design change: the port-register balance was 42.0 of
+       44.4 ps at FF after an ECO that read the arrivals once, the top's clock-pin slew 58.6 of 60 ps at
+       TT, and the port-path ECO asked a fixed 65 ps taken from an older run.
+     - medium
+     - The routed ECO reads the balance again after each reroute until it adds no buffer; the port-path
+       step takes its lead from flat timing's reference register on its own netlist; the tree stage
+       splits register leaves of more than 12 sinks or 20 um and buffers the tiles' ring_clk and
+       scan_clk pins and the west clock ports.
+     - Release 1.0.1 (run records Top on the corrected tile views and Release run). The second reading
+       of the balance added no buffer; the port-path lead was 14.4 ps; the clock-pin slew is 32.7 ps at
+       TT. ``signoff``'s port skew is 28.4, 18.4 and 12.7 ps at SS, TT and FF, and flat timing's window
+       holds with +40.1 ps at SS. The clean run of commit 22d50d7 missed setup by 21.8 ps on the hops
+       from the delayed ``lane_target`` registers into the tiles, which the port-path step of commit
+       cb17d2c now repairs; the top's worst setup is +4.6 ps, and the flat margins of 0.1 ps (port path)
+       and 4.3 ps (window) at SS are not large.
    * - T5
      - The spine has 741 horizontal tracks in 11.88 um, fewer where the spine's cells use M2, and at
        least 465 nets must cross x = 69 um once the scan chains run along it.

@@ -265,29 +265,29 @@ the power of its own run.
      - 5.65 mW
    * - top, power virus
      - 1.6%
-     - 1.12% (7.82 mV)
-     - 1.09% (7.61 mV)
-     - 41.7 mW
+     - 1.10% (7.68 mV)
+     - 0.95% (6.66 mV)
+     - 42.1 mW
    * - top, shift
      - 1.6%
-     - 0.821% (5.74 mV)
-     - 0.589% (4.12 mV)
-     - 48.6 mW
+     - 0.822% (5.76 mV)
+     - 0.445% (3.11 mV)
+     - 48.8 mW
 
 The drops are those that ``signoff`` reports, in percent of its 0.7 V supply and in mV, for both
-levels in the release run (run record Release run). The top's power includes its eight tiles.
+levels in the release run of release 1.0.1 (run record Release run). The top's power includes its eight tiles.
 
 The two workloads load the top differently, so its maps differ. Under the power virus the top's own
-logic draws about 7.6 mW (41.7 mW less eight tiles at 4.26 mW), and the worst drop of both rails lies
-at the spine's west end, among the spine registers and their repeaters (VDD at 44.77, 79.38 um). In
-shift the top's own logic draws about 3.4 mW (48.6 mW less eight tiles at 5.65 mW) and each tile draws
+logic draws about 8.0 mW (42.1 mW less eight tiles at 4.26 mW), and the worst drop of both rails lies
+at the spine's west end, among the spine registers and their repeaters (VDD at 39.47, 79.38 um). In
+shift the top's own logic draws about 3.6 mW (48.8 mW less eight tiles at 5.65 mW) and each tile draws
 more than under the virus, so the worst VDD drop moves to ``u_tile_7`` (368.98, 114.04 um), while the
-worst VSS drop stays in the spine (65.45, 78.57 um). The last bump column is at x = 375 um and the die
+worst VSS drop stays in the spine (59.94, 78.03 um). The last bump column is at x = 375 um and the die
 ends 41 um east of it, so tiles 6 and 7 are fed from one side. Inside the tile the virus drop lies along
 the spine edge, at the request register's clock buffers (27.16, 63.45 um), and the shift drop lies in
 the middle of the entry array (49.46, 32.13 um).
 
-The maps below are those of ``make handoff`` on the release run's databases (``scripts/handoff_ir.py``),
+The maps below are those of ``make handoff`` on the databases of release 1.0.1 (``scripts/handoff_ir.py``),
 each coloured from 0 to the level's share and red beyond it, with the worst node marked.
 
 .. figure:: ../runs/ir/tif_top_VDD.png
@@ -345,24 +345,29 @@ The top's ``clk`` pin feeds a tree of its own along the spine. A trunk of ``BUFx
 at most 70 um apart runs from the pin to the spine's middle, and an H-tree of equal branches (100 um,
 then 50 um) runs from there to a buffer between the two clk pins of each column. The tree builder makes
 the registers' tree, which is then fed from the west branch of the H-tree beside the first column, so
-that the top's registers share most of their clock path with the tiles. Delay buffers at the head of the
-earlier side then balance the top's registers on paths to and from the tiles against the tiles' pins plus
-the insertion delay of the tile's view, with the top's side 10 ps early (to within 12 ps), first at the
-tree stage on placement estimates and again after global route on its parasitics, where the two sides
-read 60 ps apart from their estimates on the top of commit d29caae (run record Top register tree). In the
-release run the second balance put eight delay buffers ahead of the column buffers and left the sides
-3.1 ps apart. The balance is struck in functional mode and reported in
-``build/tif_top/reports/6_tile_clock.txt`` and ``7_tile_clock.txt``. Each clock gate of the top drives a
-branch of the registers' tree of its own, and once routed these branches moved apart by up to 130 ps at
-SS on the top of commit 9284857 (run record Top register tree). The routed ECO therefore balances clk and
-ring_clk again on the extracted wires. Every register of the top and every tile pin gets a floor below
-the top's latest register of its clock (62 ps for the registers on the tiles' paths, 80 ps for the
-others, 18 ps for a tile pin plus the view's insertion delay), and delay buffers go ahead of the highest
-clock inputs whose registers are below their floors (report
-``build/tif_top/reports/11_clock_balance.txt``). In flat timing of the release run the top's registers at
-the tile pins take clk from 592.3 to 655.8 ps at SS and the tiles' from 604.4 to 657.8 ps, all within the
-44.4 ps window around their mean at SS, TT and FF. The ring and scan clocks have the tree builder's own
-trees, ring_clk with the routed balance above.
+that the top's registers share most of their clock path with the tiles. The builder clusters no net of
+fewer than 200 sinks, so the tree stage then splits every register leaf of more than 12 sinks or 20 um
+of sink box (width plus height) along its longer side, each part behind a buffer like the leaf's own.
+The ring and scan clocks have the builder's own trees, and the tree stage gives each column's ring_clk
+and scan_clk pins of one net a ``BUFx12_ASAP7_75t_L`` in the spine beside them, and each west clock port
+but ``clk`` a buffer beside the port, since the builder drove those pins and its roots from up to
+112 um away. Delay buffers at the head of the earlier side then balance the top's registers on paths to
+and from the tiles against the tiles' pins plus the insertion delay of the tile's view, with the top's
+side 10 ps early (to within 12 ps), first at the tree stage on placement estimates and again after
+global route on its parasitics (run record Top register tree). The balance is struck in functional mode
+and reported in ``build/tif_top/reports/6_tile_clock.txt`` and ``7_tile_clock.txt``. Each clock gate of
+the top drives a branch of the registers' tree of its own, and once routed these branches move apart by
+tens of ps, so the routed ECO balances clk and ring_clk again on the extracted wires. Every register of
+the top and every tile pin gets a floor below the top's latest register of its clock (35 ps for the
+registers on the tiles' paths, 80 ps for the others, 18 ps for a tile pin plus the view's insertion
+delay), and delay buffers go ahead of the highest clock inputs whose registers are below their floors.
+The nets that lose a load to a buffer are routed again, and the balance is read again on their
+extracted wires and struck again in whole buffers until no buffer is added (reports
+``build/tif_top/reports/11_clock_balance.txt`` and ``11_clock_balance_N.txt``). In release 1.0.1 the tree stage split 29
+leaves with 66 buffers, the routed ECO's first reading added 96 delay buffers for clk and 1 for ring_clk
+and its second none, and flat timing puts every register at the tile pins within 40.1, 32.2 and 27.5 ps
+of their mean at SS, TT and FF, against 44.4 ps. The sign-off's port skew over the registers at the
+top's own ports is 28.4, 18.4 and 12.7 ps, and the clock-pin slew 32.7 ps at TT.
 
 The insertion delay of every clock pin at each corner is in the Liberty views (``min_clock_tree_path``
 and ``max_clock_tree_path``). The top's own views, written by ``make handoff``, carry its ``clk``
@@ -587,10 +592,12 @@ budget.
 
 Each budget counts from the register nearest the mean clock arrival of the design that is timed. For
 the top alone, as its sign-off, its hand-off SDC and its views time it, that is the mean over the top's
-own registers. Flat timing of both levels takes the mean over the tiles' registers too, which take clk
-later, and its reference lies 54.4 ps later at SS (release run of commit 4d85001). The routed ECO
-therefore leaves every invalidation and fill input path 65 ps of setup slack against the top's own
-reference, so that the budgets hold in both readings (run record Port paths of the routed top).
+own registers. Flat timing of both levels takes the mean over the tiles' registers too, and its reference lay
+54.4 ps later at SS in the release run of commit 4d85001 and 14.4 ps later in release 1.0.1. The routed
+ECO therefore finds that lead on its own netlist in a flat session at SS
+(``flow/tif_top/flat_reference.tcl``) and leaves every invalidation and fill input path the lead and
+10 ps more of setup slack against the top's own reference, so that the budgets hold in both readings
+(run record Port paths of the routed top).
 
 The tile has half of the clk period (444.444 ps) at its clk ports (``req_*``, ``fill_*``, ``rst``,
 ``hit_cores``, ``ready`` and, in functional mode, ``scan_in`` and the ``scan_out`` of chains 0 to 10),
@@ -659,11 +666,38 @@ The Liberty views of both levels are timing models of the routed level with its 
 per session, because with several corners loaded ``write_timing_model`` gives every view the slow
 corner's clock-to-output. They are written from ``constraints/LEVEL_flow.sdc`` without the driving cell
 on the clock ports, which the model would otherwise fold into every arc, and carry no source latency.
-Every data input carries a transition limit of 100 ps, because the model's setup and hold are scalars
-timed at the driving cell's slew. The top's model times the tiles through their own views. The LEF is
-written from the same database with its occupied layers bloated. The top's LEF has every M9 strap as a
-supply pin, where the bumps land, because the top's database has supply pins only where those straps
-meet the die edge.
+The clock ports are timed from a fixed edge instead: 22, 16 and 13 ps at SS, TT and FF on the tile, the
+edge of the top's column buffers, and 15, 10 and 8 ps on the top, that of the sign-off's port driver. The
+tile's clock pins carry a transition limit of 35, 28 and 22 ps at those corners, which the top's trees
+meet, and every data input of both levels a limit of 100 ps. The top's model times the tiles through
+their own views. The LEF is written from the same database with its occupied layers bloated. The top's
+LEF has every M9 strap as a supply pin, where the bumps land, because the top's database has supply pins
+only where those straps meet the die edge.
+
+``write_timing_model`` times the block with the derates set aside, so ``flow/model_checks.tcl`` corrects
+every view after it is written. Each setup and hold value gets the difference that the 5% derates make to
+the worst path from its input to the registers of its clock, and becomes a table over the edge at the
+input (5, 20, 50 and 100 ps), measured with that edge on the block's input pins. The check values
+therefore already carry the block's own derates. The clock-to-output and combinational arcs are written
+without derates, and the level above derates them as it derates its own cells. The SS and TT views carry
+the latest clock-to-output paths, for setup, and the FF views the earliest, for hold (8.2 ps apart at the
+tile's ``hit_cores[11]`` at FF on the release 1.0 layout).
+
+.. list-table:: Derates when timing through the views
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Arcs of the views
+     - Derate
+   * - setup and hold at the inputs
+     - inside the view; none is applied on top (no ``set_timing_derate -cell_check``)
+   * - clock-to-output and input-to-output delays
+     - the integrator's own, as for any cell (the sign-off applies 0.95 early and 1.05 late with
+       ``set_timing_derate -cell_delay``)
+   * - the integrator's wires to and from the pins
+     - the integrator's own (``-net_delay``)
+   * - clock insertion (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - none; these are the block's tree without derates, for balancing only
 
 Each hand-off SDC holds the sign-off constraints of its level and mode as the timer holds them after
 reading ``constraints/LEVEL_MODE.sdc`` on the final database, so it sources no file. The port budgets
@@ -700,16 +734,19 @@ Liberty views against flat timing
 
 ``signoff`` times the top through the tile's views and judges neither level's view against its layout, so
 each view is compared with flat timing of the released netlists, which reads both levels' netlists and
-SPEF together (``make check-flat-timing``). For the tile, the paths through the tile pins are compared as
-the top's sign-off times them through the tile's view and as flat timing times them through the tile's
-netlist. For the top, the setup and hold times at its inputs and the clock-to-output delays at its
-outputs in its view are compared with the same paths in flat timing (``make check-view-agreement``).
-The table gives the largest difference in slack over those paths, positive where the view reads more
-slack than flat timing, on the release run's databases (``make check-view-agreement``, 582 s). Between
-registers through the tile pins the tile view is up to 34.5 ps optimistic in setup and 20.2 ps in
-hold, the ring hops between two tiles the most. The top's view is most optimistic on ``scan_in``,
-whose paths pass through the tile views inside the top's view, because ``write_timing_model`` leaves
-the 5% derates out of the setup and hold values that it writes.
+SPEF together (``make check-view-agreement``, part of ``make handoff``). For the tile, the paths through
+the tile pins are compared as the top's sign-off times them through the tile's view and as flat timing
+times them through the tile's netlist, for each tile and pin group. For the top, the worst path at each
+port group of a wrapper around the top's own view is compared with the same group in flat timing. Setup
+is compared at SS and hold at FF, in both modes. A view fails where it reads more than 5 ps more slack
+than flat timing on any group (``VIEW_AGREEMENT_LIMIT_PS``), or more than 20 ps less on a clk group in
+functional mode (``VIEW_AGREEMENT_PESSIMISM_PS``). ``check-view-agreement-optimistic`` writes a tile view
+with every setup value 10 ps smaller and must fail on a tile's pins.
+
+In release 1.0.1 the check passes every verdict (``make handoff``, 691 s). The table gives the largest
+difference over the compared groups, positive where the view reads more slack than flat timing, and
+the case with 10 ps less setup fails on ``u_tile_4``'s ``ring_rst`` at +9.2 ps. On the views of release
+1.0 the same check failed all eight verdicts (run record Liberty views against the release 1.0 layout).
 
 .. list-table::
    :header-rows: 1
@@ -721,23 +758,22 @@ the 5% derates out of the setup and hold values that it writes.
      - Hold at FF
    * - tile
      - functional
-     - +34.5 ps (``u_tile_3`` ring_out)
-     - +20.2 ps (``u_tile_5`` ring_out)
+     - +1.0 ps (``u_tile_6`` scan_out)
+     - +2.7 ps (``u_tile_6`` ring_rst)
    * - tile
      - shift
-     - +33.9 ps (``u_tile_1`` ring_out)
-     - +18.1 ps (``u_tile_0`` req)
+     - +0.8 ps (``u_tile_1`` ring_out)
+     - +1.3 ps (``u_tile_5`` scan_out)
    * - top
      - functional
-     - +75.5 ps (``scan_in``)
-     - +29.2 ps (``scan_in``)
+     - +0.5 ps (``scan_out``)
+     - +0.7 ps (``fill``)
    * - top
      - shift
-     - +76.4 ps (``scan_in``)
-     - +25.3 ps (``scan_in``)
+     - +0.0 ps (``ring_rst_n``)
+     - +3.1 ps (``scan_in``)
 
-A positive figure is slack that the view shows and the layout does not have, so timing of the chip
-through that view is optimistic by as much on those paths.
+The largest pessimism on a clk group in functional mode is 3.4 ps (the top's ``scan_in``).
 
 Not checked
 -----------

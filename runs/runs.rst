@@ -377,3 +377,53 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 1,175.3
      - Release run
+   * - trial top on the corrected tile views, routed ECO with the 62 ps floor (signoff timing and clocks; port skew 56.2 ps at SS, fail)
+     - top
+     - 11_eco
+     - +1.7
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - Top on the corrected tile views
+   * - the same trial, commit 22d50d7's routed ECO (signoff timing and clocks pass; flat timing passes)
+     - top
+     - 11_eco
+     - +18.0
+     - 0
+     - +9.2
+     - 0
+     - 
+     - 
+     - Top on the corrected tile views
+   * - release 1.0.1, make signoff from a clean clone of 22d50d7 (tile SIGNOFF PASS)
+     - tile
+     - 11_eco
+     - +16.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,151.5
+     - Release run
+   * - release 1.0.1, make signoff from a clean clone of 22d50d7 (signoff setup -21.8 ps at SS, stopped)
+     - top
+     - 11_eco
+     - -21.8
+     - -51.1
+     - 
+     - 0
+     - 
+     - 
+     - Release run
+   * - release 1.0.1, make signoff of cb17d2c in the same build folder (SIGNOFF PASS, every own check passes)
+     - top
+     - 11_eco
+     - +4.6
+     - 0
+     - +19.9
+     - 0
+     - 0
+     - 1,226.4
+     - Release run

@@ -10,45 +10,49 @@ SystemVerilog to GDS with the project's own Yosys and OpenROAD Tcl flow driven b
 
 ![routed top level, eight tiles around the spine](runs/tif_top_routed.png)
 
-Release 1.0 is the commit that carries this README, whose design and flow are those of commit 01aa987
-(the commits after it add run records, documents and the recorded sign-off figures). In the release run
-(`make signoff` as one command from a clean clone of commit 01aa987, with the locked limits compared)
-`signoff` gives SIGNOFF PASS at both levels, die-area goals included, in both modes, and every own check
-passes: the layout checks, the scan shift and four-state simulations on the final netlists, and flat
-timing of the whole design, between registers, on every port path and across the tile pins, at SS, TT
-and FF in both modes. `signoff run --release` passes at both levels and `signoff/pending` is empty, so
-the design is signed off. The run is recorded in the run record Release run.
+Release 1.0.1 is the commit that carries this README, whose design and flow are those of commit cb17d2c
+(the commits after it add run records, documents, pictures and the recorded sign-off figures). Its
+`make signoff` ran from a clean clone of commit 22d50d7, with the locked limits compared, and failed the
+top's setup at SS by 21.8 ps. Commit cb17d2c fixed that in the top's routed ECO, and `make signoff` ran
+again in the same checkout and build folder, where only the top's routed ECO stage was built again and
+every sign-off step and own check ran again. In that run `signoff` gives SIGNOFF PASS at both levels,
+die-area goals included, in both modes, and every own check passes: the layout checks, the scan shift
+and four-state simulations on the final netlists, and flat timing of the whole design at SS, TT and FF in
+both modes. `signoff run --release` passes at both levels, `make handoff` passes with the view check, and
+`signoff/pending` is empty. The release is therefore signed off, but not from one `make signoff` of a
+clean checkout of its own commit, which the next release must repeat (run record Release run).
 
 ## Targets and results
 
-All figures come from the release run (commit 01aa987, run record Release run). Flat timing reads
-both levels' netlists and SPEF together.
+All figures come from the second `make signoff` of release 1.0.1 (commit cb17d2c, run record Release
+run). Flat timing reads both levels' netlists and SPEF together.
 
 | target | required | tile | top |
 |---|---|---|---|
-| clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +16.7 ps | +44.4 ps; flat +6.4 ps (a port path of the fill port), between registers passes |
-| hold, both modes, SS, TT and FF | 10 ps uncertainty | +5.1 ps (FF) | +12.5 ps (FF); flat +5.1 ps (FF), port paths pass |
+| clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +16.7 ps | +4.6 ps (`fill_data[68]` into `lane_hold`); flat +0.1 ps on the same port path, between registers passes |
+| hold, both modes, SS, TT and FF | 10 ps uncertainty | +5.1 ps (FF) | +19.9 ps (FF); flat +5.1 ps (FF), port paths pass |
 | ring_clk; scan_clk in four phases | 4 ns; 5 ns | met | met |
 | port budgets | 400 / 355 / 445 ps, ring 1.8 ns, scan 2.5 ns | sdc check passes | sdc check passes; flat port paths pass in both modes at SS, TT and FF |
 | slew, capacitance, fanout | Liberty limits | met | met |
-| clock-pin slew at TT | 60 ps | 51.5 ps | 58.6 ps |
-| balance across the tile pins | 5% of the period (44.4 ps) | | `signoff` port skew passes; flat passes: worst -40.0 ps (SS), +34.6 ps (TT), +42.0 ps (FF) |
+| clock-pin slew at TT | 60 ps | 51.5 ps | 32.7 ps |
+| balance across the tile pins | 5% of the period (44.4 ps) | | `signoff` port skew 28.4 ps (SS), 18.4 ps (TT), 12.7 ps (FF); flat: worst +40.1 ps (SS), +32.2 ps (TT), +27.5 ps (FF) |
 | latency, request to core set | at most 10 cycles | 9 cycles | 9 cycles |
 | throughput | 1 invalidation and 2 fills a cycle | 1000 and 2000 per 1000 cycles | same |
 | compare of one entry | within 2 cycles | 2 cycles (cycles 4 and 5) | |
-| SLVT share | at most 25% | 108 of 25,357 cells (0.4%) | 52 of 9,095 cells (0.6%) |
+| SLVT share | at most 25% | 108 of 25,357 cells (0.4%) | 51 of 9,479 cells (0.5%) |
 | utilization | 58% routed | 57.0% (3,176 of 5,571 um2) | |
 | die area | tile 5,950 um2, top 64,000 um2 | 5,904.9 um2 (90 x 65.61 um) | 62,424 um2 (416.16 x 150 um) |
 | channels between tiles | at most 12 um | | 10.008 um columns, 11.88 um spine |
 | pins | wide interfaces on the spine edge and the west edge | all 211 on the spine edge, in order | all 562 on the west edge, in order |
 | layers | tile M1 to M5, M6 grid; top to M7, M8 and M9 power | met | met |
-| static IR drop, power virus | 0.8% tile, 1.6% top (3% in all at 1.25 times) | 0.273% (4.26 mW) | 1.12% (41.7 mW with the tiles) |
-| static IR drop, shift | same | 0.125% (5.65 mW) | 0.821% (48.6 mW with the tiles) |
+| static IR drop, power virus | 0.8% tile, 1.6% top (3% in all at 1.25 times) | 0.273% (4.26 mW) | 1.10% (42.1 mW with the tiles) |
+| static IR drop, shift | same | 0.125% (5.65 mW) | 0.822% (48.8 mW with the tiles) |
 | scan chains | at most 400 flops, within 5% | 12 chains of 274 to 275 | 3 chains of 284 to 285; 274 to 285 over both (3.9%) |
-| cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,357 placed | 2,967 synthesized, 9,095 placed |
+| cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,357 placed | 2,967 synthesized, 9,479 placed |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
+| Liberty views against flat timing | at most 5 ps optimistic (the project's own check) | within +2.7 ps | within +3.1 ps |
 | scan shift and four-state, final netlists | every chain; no control output unknown | pass (12 chains), pass | pass (99 chains), pass |
-| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 30/30 and 19/20 with the tile's own bench | pass, 100%, 28/30 and 18/20 |
+| bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 30/30 and 19/20 with the tile's own bench (11 runs) | pass, 100%, 28/30 and 18/20 |
 
 
 ## RTL freeze
@@ -67,7 +71,7 @@ It runs the reference model's directed cases, `signoff run --only lock,design,be
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
 and its failing case, the four-state reset simulations and the tile bench's failing case. A clean clone
-passed all eleven steps in 831 s at commit 01aa987, with an empty HOME and no other environment
+passed all eleven steps in 916 s at commit 22d50d7, with an empty HOME and no other environment
 variable than the path.
 
 | target | what it does |
@@ -77,14 +81,16 @@ variable than the path.
 | `make tif_top-eco TILE_VIEWS=build/tif_tile/views TILE_GDS=build/tif_tile/11_eco.gds` | top on the routed tile, through the same stages |
 | `make signoff` | both levels from RTL to GDS, `signoff` at both levels with the power virus and the shift workload, and the own checks on the final databases, side by side where they can be |
 | `make check-flat-timing` | flat timing across the hierarchy: registers, port paths and the balance across the tile pins (with `check-flat-timing-fault`) |
-| `make handoff` | hand-off views of both levels in build/handoff, with `check-handoff-sdc` (and its fault case) |
+| `make handoff` | hand-off views of both levels in build/handoff, with `check-handoff-sdc`, then `check-view-agreement` (each view against flat timing) and its failing case on a view with 10 ps less setup |
+| `make pictures` | placed and routed pictures of both levels from the final databases, and one of the top's west end, in build/pictures |
 | `make model` | the Murphi protocol models (outside CI, 538 s at commit 0cc4185) |
 
-In the release run the steps of `make signoff` took: the tile to GDS and views 2,278 s, the top
-3,687 s (started after the tile), `signoff-tile` 1,021 s and `signoff-tile-shift` 362 s beside the top's
-build, `signoff-top` 1,624 s, `signoff-top-shift` 102 s, flat timing 1,728 s (six sessions, two at a
-time), the four-state and scan shift simulations 71 s and 358 s and the layout checks 10 s and 6 s, from
-09:16 to 11:24 UTC (7,693 s, 2 h 8 min). `make handoff` then took 338 s on its databases.
+In the clean run of release 1.0.1 the tile took 2,473 s to GDS and views and the top 2,961 s after it,
+with `signoff-tile` (777 s) and `signoff-tile-shift` (330 s) beside the top's build. In the second run
+the top's routed ECO took 1,208 s, `signoff-top` 1,446 s, `signoff-top-shift` 96 s, flat timing 1,509 s
+(six sessions, two at a time), the four-state and scan shift simulations 57 s and 289 s and the layout
+checks 7 s and 6 s, from 19:20 to 20:06 UTC (2,750 s). A whole clean run therefore takes about
+2 h 10 min. `make handoff` then took 1,077 s, of which the view check 691 s.
 
 `build/` is a link to a folder under /var/cache on the development machines and a plain folder in CI.
 Every stage is keyed on a hash of its inputs' contents and runs with a pinned thread count.
@@ -106,23 +112,24 @@ run are in `runs/`, with the table of runs.
 
 ## Known weaknesses
 
-- Each clock gate of the top has a branch of the register tree of its own, and the branches move apart
-  once routed, so the routed ECO balances clk and ring_clk again with delay buffers on the extracted
-  wires (run record Top register tree). It reads the arrivals once: the nets that lose a load to a new
-  buffer are routed again and move by tens of ps, so in the release run column 0 of the tiles takes clk
-  26 ps before column 1, and the worst register at the tile pins lies 42.0 ps from the mean at FF, 2.4 ps
-  inside the window.
-- The tree builder clusters no net of fewer than 200 sinks, and the top's register net has 199, so its
-  leaves come from the H-tree's branches alone, at a branch share of 0.8 chosen from seven tree-stage
-  runs. A new placement may split the sinks differently; signoff's clock-pin slew (58.6 ps against
-  60 ps at TT) is the check that judges it.
-- Flat timing counts the port budgets from a register near the mean clock arrival over both levels, and
-  the top's own sign-off from the top's registers, which took clk 54.4 ps earlier at SS in the release
-  run of commit 4d85001. The routed ECO asks 65 ps of setup slack of every invalidation and fill input
-  path in the top alone, a figure taken from that run, and reads only the worst path into each register
-  (run record Port paths of the routed top). Flat timing remains the check. Its worst port path at SS,
-  from `fill_data[6]` into `lane_hold` (+6.4 ps), runs through a hold buffer that the step did not look
-  at.
+- The Liberty views carry one clock-to-output table per arc: the latest paths in the SS and TT views and
+  the earliest in the FF view. Hold at SS through the SS view and setup at FF through the FF view read up
+  to the spread between the two (8.2 ps at the tile's `hit_cores[11]` at FF on the release 1.0 layout)
+  more slack than the layout at the outputs. The view check compares setup at SS and hold at FF only,
+  and judges pessimism on the clk paths in functional mode only.
+- The views' setup and hold tables end at a 100 ps input edge, the inputs' limit, and each check value is
+  that of the worst path from its input, so paths of other registers through the same input may read a
+  few ps more pessimistic.
+- The routed clock balance judges the tiles from their pins plus the views' latest insertion, not from the
+  tiles' port registers, and holds the top's port registers within 35 ps of its latest plus less than one
+  20 ps step. It takes the registers at the tile pins from the request, fill, hit and ready groups, so
+  the reset synchronizer's last register, which feeds the tiles' `rst` pins, has only the 80 ps floor of
+  the rest (40.1 ps from the mean at SS in flat timing of a trial build, run record Top on the corrected
+  tile views). Flat timing and `signoff`'s port skew are the checks that judge the window. Each delay
+  buffer delays the launch of its registers' paths as well, which the routed ECO does not repair beyond
+  the port paths.
+- The port-path step reads only the worst path into or out of each register (run record Port paths of
+  the routed top), and flat timing remains the check.
 - The top's shift-mode power counts each tile at the power of the tile's own shift run, written into
   `signoff/tif_top_shift.toml` by `scripts/shift_power_config.py`, because `signoff` adds only a whole
   run's power. Its IR figure is an estimate in that sense.
@@ -135,8 +142,9 @@ run are in `runs/`, with the table of runs.
   inverted reload synchronizer stage (every change is still seen as one), and a shadow that loads while
   the toggle holds (only one tile's ready rises early, and the top's ready is the AND of all eight; the
   tile bench kills it in the tile's draw).
-- The tile bench runs ring_clk at exactly six clk periods (5.33 ns) for its crossing runs, slower than the
-  4 ns of the specification, and derives the tile's ring and reset windows from the top's rules.
+- The tile bench runs its crossing cases with ring_clk sweeping every clk phase in 8 ps steps, but each
+  toggle of a run sees only the phase that it lands on, and it derives the tile's ring and reset windows
+  from the top's rules.
 - The hand-off SDC is one file per level, mode and corner, since the budgets count from the register
   nearest the mean arrival at each corner. A file used at another corner is off by the spread of those
   registers' arrivals between the corners.
@@ -145,7 +153,7 @@ run are in `runs/`, with the table of runs.
 - The top's west pins end at y = 143.87 um, 0.72 um south of a centred order, because the script counts
   each group gap on top of a pitch. A tile's scan pair can sit up to 4 um east of the middle of its
   chain's stripe where other pins come first.
-- `signoff` asks that the bench's runs take under 40 s together. In the release run they simulated in
-  2.0 s (top) and 1.9 s (tile), and the top's bench check took about 140 s on a shared machine, most of
-  it the Verilator build.
+- `signoff` asks that the bench's runs take under 40 s together. In the second run of release 1.0.1 they
+  simulated in 1.8 s (top) and 1.8 s (tile), and the top's bench check took 143 s on a shared machine,
+  most of it the Verilator build.
 
