@@ -285,8 +285,9 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
        TT. ``signoff``'s port skew is 28.4, 18.4 and 12.7 ps at SS, TT and FF, and flat timing's window
        holds with +40.1 ps at SS. The clean run of commit 22d50d7 missed setup by 21.8 ps on the hops
        from the delayed ``lane_target`` registers into the tiles, which the port-path step of commit
-       cb17d2c now repairs; the top's worst setup is +4.6 ps, and the flat margins of 0.1 ps (port path)
-       and 4.3 ps (window) at SS are not large.
+       cb17d2c now repairs; the clean run of commit 0eabdaa, with that design and flow, passed every step
+       of ``make signoff`` from an empty build folder. The top's worst setup is +4.6 ps, and the flat
+       margins of 0.1 ps (port path) and 4.3 ps (window) at SS are not large.
    * - T5
      - The spine has 741 horizontal tracks in 11.88 um, fewer where the spine's cells use M2, and at
        least 465 nets must cross x = 69 um once the scan chains run along it.

@@ -743,7 +743,7 @@ than flat timing on any group (``VIEW_AGREEMENT_LIMIT_PS``), or more than 20 ps 
 functional mode (``VIEW_AGREEMENT_PESSIMISM_PS``). ``check-view-agreement-optimistic`` writes a tile view
 with every setup value 10 ps smaller and must fail on a tile's pins.
 
-In release 1.0.1 the check passes every verdict (``make handoff``, 691 s). The table gives the largest
+In release 1.0.1 the check passes every verdict (``make handoff`` of the clean run, 578 s). The table gives the largest
 difference over the compared groups, positive where the view reads more slack than flat timing, and
 the case with 10 ps less setup fails on ``u_tile_4``'s ``ring_rst`` at +9.2 ps. On the views of release
 1.0 the same check failed all eight verdicts (run record Liberty views against the release 1.0 layout).

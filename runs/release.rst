@@ -4,6 +4,159 @@ Release run
 Release 1.0.1
 -------------
 
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command on a fresh clone of commit 0eabdaa, whose design,
+constraints and flow are those of commit cb17d2c (the commits between them change documents, run records
+and pictures only), with an empty build folder and the locked limits beside the checkout, from 20:50 UTC.
+It rebuilt both levels from RTL and ended ``total 6930 s, 0 steps failed`` at 22:45:
+
+.. list-table:: Steps, clean run of commit 0eabdaa
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+     - Ended (UTC)
+   * - ``build-tile``
+     - pass
+     - 2,553 s
+     - 21:32
+   * - ``check-layout-tif_tile``
+     - pass
+     - 5 s
+     - 21:32
+   * - ``signoff-tile``
+     - pass
+     - 864 s
+     - 21:46
+   * - ``signoff-tile-shift``
+     - pass
+     - 317 s
+     - 21:52
+   * - ``build-top``
+     - pass
+     - 2,873 s
+     - 22:20
+   * - ``check-layout-tif_top``
+     - pass
+     - 5 s
+     - 22:20
+   * - ``check-four-state-final``
+     - pass
+     - 57 s
+     - 22:21
+   * - ``check-scan-shift-final``
+     - pass
+     - 301 s
+     - 22:26
+   * - ``signoff-top``
+     - pass
+     - 1,369 s
+     - 22:43
+   * - ``signoff-top-shift``
+     - pass
+     - 109 s
+     - 22:44
+   * - ``check-flat-timing-final``
+     - pass
+     - 1,504 s
+     - 22:45
+
+The final netlists of both levels and the top's ``10_eco`` netlist are byte for byte those of the second
+run below, ``--record`` wrote the same ``runs/signoff.csv``, and every figure of the sign-off and of the
+own checks is the same. The figures below are those of this run.
+
+Tile
+~~~~
+
+SIGNOFF PASS, 27 checks, with the figures of release 1.0: setup +16.7 ps at SS, hold +5.1 ps, 4.26 mW and
+IR 0.273% at the power virus, 0.125% (5.65 mW) in shift, 57.0% of its core routed, 5,904.9 um2,
+mutants 30 of 30 and 19 of 20 with the bench's eleven runs. ``signoff run signoff/tif_tile.toml
+--release`` on the same database, beside the top's build (821 s): SIGNOFF PASS, 28 checks.
+
+Top
+~~~
+
+SIGNOFF PASS, 29 checks, goals included. The tree stage split 29 register leaves with 66 buffers and
+added 11 column buffers and 5 clock port buffers. The routed ECO's first reading of the balance added 96
+delay buffers for clk and 1 for ring_clk, and the second none. The flat reference register led the top's
+own by 14.4 ps, so the port-path step asked 24.4 ps of the input paths, and it removed 1 hold buffer and
+put 51 cells on SLVT (12 hops into the tiles and 2 outputs short of 10 ps).
+
+.. list-table:: What moved, top at SS
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.0.1
+   * - worst setup (sign-off)
+     - +44.4 ps
+     - +4.6 ps (``fill_data[68]`` into ``lane_hold``)
+   * - forward hops into ``u_tile_0``: fill, request
+     - +104.8 ps, +376.5 ps
+     - +89.9 ps, +422.0 ps
+   * - forward hops into ``u_tile_6``: fill, request
+     - +51.8 ps, +45.0 ps
+     - +36.1 ps, +33.6 ps
+   * - forward hops into ``u_tile_7``: fill, request
+     - +57.5 ps, +44.4 ps
+     - +22.3 ps, +35.5 ps
+   * - hold (sign-off, FF)
+     - +12.5 ps
+     - +19.9 ps
+   * - port skew (sign-off) at SS, TT, FF
+     - 28.0, 20.9, 16.3 ps
+     - 28.4, 18.4, 12.7 ps
+   * - balance across the tile pins (flat) at SS, TT, FF
+     - -40.0, +34.6, +42.0 ps
+     - +40.1, +32.2, +27.5 ps
+   * - worst port path (flat, SS)
+     - +6.4 ps
+     - +0.1 ps (``fill_data[68]``)
+   * - clock-pin slew at TT
+     - 58.6 ps
+     - 32.7 ps
+   * - cells, SLVT
+     - 9,095, 52
+     - 9,479, 51
+
+The forward hops read less slack because the corrected tile view asks 20 to 30 ps more setup at the tile
+inputs than that of release 1.0, and the balance delays the registers that launch them. Power is
+42.1 mW with IR 1.10% at the power virus and 48.8 mW with 0.822% in shift. Mutants 28 of 30 and 18 of 20.
+``signoff run signoff/tif_top.toml --release`` on the same database, four jobs beside the end of the run
+and beside ``make handoff`` (1,948 s): SIGNOFF PASS, 30 checks.
+
+Own checks
+~~~~~~~~~~
+
+The layout checks of both levels, the four-state simulations and the scan shift through all 99 chains
+pass on the final netlists. Flat timing passes every item at every corner of both modes::
+
+   PASS port_paths func SS: setup WNS 0.1 ps at fill_data[68] (0 of 559 paths violated, 554 of 560 ports); hold WNS 67.1 ps at fill_data[69] (0 of 557 paths violated, 552 of 560 ports)
+   PASS port_skew func SS: clk 1939 registers mean 643.5 ps max 683.6 ps, worst u_return_spine.return_hits[22]_reg 40.1 ps of 44.4 (0 outside)
+   PASS port_skew func TT: clk 1939 registers mean 494.5 ps max 526.8 ps, worst u_return_spine.return_hits[22]_reg 32.2 ps of 44.4 (0 outside)
+   PASS port_skew func FF: clk 1939 registers mean 408.5 ps max 435.9 ps, worst u_return_spine.return_hits[22]_reg 27.5 ps of 44.4 (0 outside)
+   PASS flat_timing func FF: setup WNS 218.3 ps TNS 0.0 ps (0 endpoints, 0 on port paths), hold WNS 5.1 ps TNS 0.0 ps (0 endpoints, 0 on port paths)
+
+The worst port path at SS holds 0.1 ps of slack and the worst port register lies 4.3 ps inside the
+window, so neither margin is large. The port-path step reads the top alone with the lead from flat
+timing, and the balance judges the tiles from their views, so flat timing remains the check of both.
+``signoff/pending`` is empty.
+
+``make handoff`` on the databases of this run (911 s) wrote every view of both levels. Each hand-off SDC,
+read back alone, gives the sign-off's port slacks (``check-handoff-sdc``, 237 s), and
+``check-view-agreement`` (578 s) passes all eight verdicts, every view within +3.1 ps of flat timing::
+
+   PASS view agreement: 0 of 8 verdicts fail, limits +5.0 ps and -20.0 ps on clk paths
+   PASS check-view-agreement-optimistic: the view with 10 ps less setup fails on +9.2 ps (u_tile_4 ring_rst)
+
+``make pictures`` then drew the pictures of both levels from the same databases. They, and the IR maps of
+this hand-off, are byte for byte those of the second run below, which are in ``runs/`` and ``runs/ir/``.
+On the second run's databases ``make handoff`` had taken 1,077 s (view check 691 s), and
+``signoff run --release`` 937 s (tile) and 1,452 s (top).
+
+Earlier runs of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran as one command on a fresh clone of commit 22d50d7, with an
 empty build folder and the locked limits beside the checkout, from 17:39 UTC. It rebuilt both levels
 from RTL, and every tile step passed. The top's ``signoff`` failed setup at SS, and the run was stopped
@@ -18,9 +171,10 @@ view, which is about 20 ps tighter on the fill inputs than that of release 1.0. 
 already held the outputs to 10 ps with SLVT. Commit cb17d2c holds the hops into the tile pins the same
 way. The checkout was then moved to commit cb17d2c and ``make signoff SIGNOFF_FLAGS=--record`` ran again
 in the same build folder from 19:20 UTC. Every stage is keyed on its inputs' contents, so only the top's
-routed ECO stage was built again, and every sign-off step and own check ran again. Release 1.0.1 is
-therefore not one ``make signoff`` from a clean checkout of its commit: the tile and the top up to its
-``10_eco`` database are those of the clean run of commit 22d50d7.
+routed ECO stage was built again, and every sign-off step and own check ran again. That second run was
+therefore not one ``make signoff`` from a clean checkout of its commit (the tile and the top up to its
+``10_eco`` database were those of the clean run of commit 22d50d7), and the clean run of commit 0eabdaa
+above repeated it from an empty build folder.
 
 .. list-table:: Steps, first run (commit 22d50d7, clean clone)
    :header-rows: 1
@@ -119,93 +273,6 @@ The second run, on commit cb17d2c in the same build folder, ended ``total 2750 s
      - pass
      - 96 s
      - 20:06
-
-Tile
-~~~~
-
-SIGNOFF PASS, 27 checks, with the figures of release 1.0: setup +16.7 ps at SS, hold +5.1 ps, 4.26 mW and
-IR 0.273% at the power virus, 0.125% (5.65 mW) in shift, 57.0% of its core routed, 5,904.9 um2,
-mutants 30 of 30 and 19 of 20 with the bench's eleven runs. ``signoff run signoff/tif_tile.toml
---release`` on the database of the clean run (937 s): SIGNOFF PASS, 28 checks.
-
-Top
-~~~
-
-SIGNOFF PASS, 29 checks, goals included. The tree stage split 29 register leaves with 66 buffers and
-added 11 column buffers and 5 clock port buffers. The routed ECO's first reading of the balance added 96
-delay buffers for clk and 1 for ring_clk, and the second none. The flat reference register led the top's
-own by 14.4 ps, so the port-path step asked 24.4 ps of the input paths, and it removed 1 hold buffer and
-put 51 cells on SLVT (12 hops into the tiles and 2 outputs short of 10 ps).
-
-.. list-table:: What moved, top at SS
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0
-     - Release 1.0.1
-   * - worst setup (sign-off)
-     - +44.4 ps
-     - +4.6 ps (``fill_data[68]`` into ``lane_hold``)
-   * - forward hops into ``u_tile_0``: fill, request
-     - +104.8 ps, +376.5 ps
-     - +89.9 ps, +422.0 ps
-   * - forward hops into ``u_tile_6``: fill, request
-     - +51.8 ps, +45.0 ps
-     - +36.1 ps, +33.6 ps
-   * - forward hops into ``u_tile_7``: fill, request
-     - +57.5 ps, +44.4 ps
-     - +22.3 ps, +35.5 ps
-   * - hold (sign-off, FF)
-     - +12.5 ps
-     - +19.9 ps
-   * - port skew (sign-off) at SS, TT, FF
-     - 28.0, 20.9, 16.3 ps
-     - 28.4, 18.4, 12.7 ps
-   * - balance across the tile pins (flat) at SS, TT, FF
-     - -40.0, +34.6, +42.0 ps
-     - +40.1, +32.2, +27.5 ps
-   * - worst port path (flat, SS)
-     - +6.4 ps
-     - +0.1 ps (``fill_data[68]``)
-   * - clock-pin slew at TT
-     - 58.6 ps
-     - 32.7 ps
-   * - cells, SLVT
-     - 9,095, 52
-     - 9,479, 51
-
-The forward hops read less slack because the corrected tile view asks 20 to 30 ps more setup at the tile
-inputs than that of release 1.0, and the balance delays the registers that launch them. Power is
-42.1 mW with IR 1.10% at the power virus and 48.8 mW with 0.822% in shift. Mutants 28 of 30 and 18 of 20.
-``signoff run signoff/tif_top.toml --release`` on the same database afterwards (1,452 s): SIGNOFF PASS,
-30 checks.
-
-Own checks
-~~~~~~~~~~
-
-The layout checks of both levels, the four-state simulations and the scan shift through all 99 chains
-pass on the final netlists. Flat timing passes every item at every corner of both modes::
-
-   PASS port_paths func SS: setup WNS 0.1 ps at fill_data[68] (0 of 559 paths violated, 554 of 560 ports); hold WNS 67.1 ps at fill_data[69] (0 of 557 paths violated, 552 of 560 ports)
-   PASS port_skew func SS: clk 1939 registers mean 643.5 ps max 683.6 ps, worst u_return_spine.return_hits[22]_reg 40.1 ps of 44.4 (0 outside)
-   PASS port_skew func TT: clk 1939 registers mean 494.5 ps max 526.8 ps, worst u_return_spine.return_hits[22]_reg 32.2 ps of 44.4 (0 outside)
-   PASS port_skew func FF: clk 1939 registers mean 408.5 ps max 435.9 ps, worst u_return_spine.return_hits[22]_reg 27.5 ps of 44.4 (0 outside)
-   PASS flat_timing func FF: setup WNS 218.3 ps TNS 0.0 ps (0 endpoints, 0 on port paths), hold WNS 5.1 ps TNS 0.0 ps (0 endpoints, 0 on port paths)
-
-The worst port path at SS holds 0.1 ps of slack and the worst port register lies 4.3 ps inside the
-window, so neither margin is large. The port-path step reads the top alone with the lead from flat
-timing, and the balance judges the tiles from their views, so flat timing remains the check of both.
-``signoff/pending`` is empty.
-
-``make handoff`` on the databases of the second run (1,077 s) wrote every view of both levels. Each
-hand-off SDC, read back alone, gives the sign-off's port slacks (``check-handoff-sdc``, 291 s), and
-``check-view-agreement`` (691 s) passes all eight verdicts, every view within +3.1 ps of flat timing::
-
-   PASS view agreement: 0 of 8 verdicts fail, limits +5.0 ps and -20.0 ps on clk paths
-   PASS check-view-agreement-optimistic: the view with 10 ps less setup fails on +9.2 ps (u_tile_4 ring_rst)
-
-``make pictures`` then drew the pictures in ``runs/`` from the same databases (25 s), and the IR maps in
-``runs/ir/`` are those of this hand-off.
 
 
 Release 1.0

@@ -427,3 +427,23 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 1,226.4
      - Release run
+   * - release 1.0.1, make signoff from a clean clone of 0eabdaa (tile SIGNOFF PASS)
+     - tile
+     - 11_eco
+     - +16.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,151.5
+     - Release run
+   * - release 1.0.1, make signoff from a clean clone of 0eabdaa (SIGNOFF PASS at both levels, every own check passes)
+     - top
+     - 11_eco
+     - +4.6
+     - 0
+     - +19.9
+     - 0
+     - 0
+     - 1,226.4
+     - Release run

@@ -10,21 +10,20 @@ SystemVerilog to GDS with the project's own Yosys and OpenROAD Tcl flow driven b
 
 ![routed top level, eight tiles around the spine](runs/tif_top_routed.png)
 
-Release 1.0.1 is the commit that carries this README, whose design and flow are those of commit cb17d2c
-(the commits after it add run records, documents, pictures and the recorded sign-off figures). Its
-`make signoff` ran from a clean clone of commit 22d50d7, with the locked limits compared, and failed the
-top's setup at SS by 21.8 ps. Commit cb17d2c fixed that in the top's routed ECO, and `make signoff` ran
-again in the same checkout and build folder, where only the top's routed ECO stage was built again and
-every sign-off step and own check ran again. In that run `signoff` gives SIGNOFF PASS at both levels,
-die-area goals included, in both modes, and every own check passes: the layout checks, the scan shift
-and four-state simulations on the final netlists, and flat timing of the whole design at SS, TT and FF in
-both modes. `signoff run --release` passes at both levels, `make handoff` passes with the view check, and
-`signoff/pending` is empty. The release is therefore signed off, but not from one `make signoff` of a
-clean checkout of its own commit, which the next release must repeat (run record Release run).
+Release 1.0.1 is the commit that carries this README, whose design, constraints and flow are those of
+commit cb17d2c (the commits after it add run records, documents, pictures and the recorded sign-off
+figures). `make signoff` ran as one command from a clean clone of commit 0eabdaa, which has that design
+and flow, with an empty build folder and the locked limits compared, and ended with no step failed in
+6,930 s. It rebuilt both levels from RTL; `signoff` gives SIGNOFF PASS at both levels, die-area goals
+included, in both modes, and every own check passes: the layout checks, the scan shift and four-state
+simulations on the final netlists, and flat timing of the whole design at SS, TT and FF in both modes.
+`signoff run --release` passes at both levels, `make handoff` passes with the view check, and
+`signoff/pending` is empty. An earlier clean run of commit 22d50d7 failed the top's setup at SS by
+21.8 ps, which commit cb17d2c fixed (run record Release run).
 
 ## Targets and results
 
-All figures come from the second `make signoff` of release 1.0.1 (commit cb17d2c, run record Release
+All figures come from the clean `make signoff` of release 1.0.1 (commit 0eabdaa, run record Release
 run). Flat timing reads both levels' netlists and SPEF together.
 
 | target | required | tile | top |
@@ -85,12 +84,12 @@ and no other environment variable than the path.
 | `make pictures` | placed and routed pictures of both levels from the final databases, and one of the top's west end, in build/pictures |
 | `make model` | the Murphi protocol models (outside CI, 538 s at commit 0cc4185) |
 
-In the clean run of release 1.0.1 the tile took 2,473 s to GDS and views and the top 2,961 s after it,
-with `signoff-tile` (777 s) and `signoff-tile-shift` (330 s) beside the top's build. In the second run
-the top's routed ECO took 1,208 s, `signoff-top` 1,446 s, `signoff-top-shift` 96 s, flat timing 1,509 s
-(six sessions, two at a time), the four-state and scan shift simulations 57 s and 289 s and the layout
-checks 7 s and 6 s, from 19:20 to 20:06 UTC (2,750 s). A whole clean run therefore takes about
-2 h 10 min. `make handoff` then took 1,077 s, of which the view check 691 s.
+In the clean run of release 1.0.1 (commit 0eabdaa, from 20:50 to 22:45 UTC, 6,930 s) the tile took
+2,553 s to GDS and views and the top 2,873 s after it, with `signoff-tile` (864 s) and
+`signoff-tile-shift` (317 s) beside the top's build. Then `signoff-top` took 1,369 s,
+`signoff-top-shift` 109 s, flat timing 1,504 s (six sessions, two at a time), the four-state and scan
+shift simulations 57 s and 301 s and the layout checks 5 s each. A whole clean run therefore takes about
+1 h 55 min. `make handoff` then took 911 s, of which the view check 578 s.
 
 `build/` is a link to a folder under /var/cache on the development machines and a plain folder in CI.
 Every stage is keyed on a hash of its inputs' contents and runs with a pinned thread count.
@@ -153,7 +152,7 @@ run are in `runs/`, with the table of runs.
 - The top's west pins end at y = 143.87 um, 0.72 um south of a centred order, because the script counts
   each group gap on top of a pitch. A tile's scan pair can sit up to 4 um east of the middle of its
   chain's stripe where other pins come first.
-- `signoff` asks that the bench's runs take under 40 s together. In the second run of release 1.0.1 they
-  simulated in 1.8 s (top) and 1.8 s (tile), and the top's bench check took 143 s on a shared machine,
+- `signoff` asks that the bench's runs take under 40 s together. In the clean run of release 1.0.1 they
+  simulated in 1.8 s (top) and 1.8 s (tile), and the top's bench check took 165 s on a shared machine,
   most of it the Verilator build.
 
