@@ -71,10 +71,23 @@ if {$clock_tree} {
 set_clock_latency -source 0 [all_clocks]
 
 # views
-set lib $out/tif_tile_$corner.lib
-write_timing_model -library_name tif_tile_$corner -cell_name tif_tile $lib
+# The flow's view at SS and TT carries the latest clock-to-output paths, for setup, and that at
+# FF the earliest, for hold. VIEW_ARCS (early or late) writes the other kind as well, as
+# tif_tile_CORNER_early.lib or _late.lib, for the hand-off: a single view read up to 20 ps too
+# much slack for hold at SS and for setup at FF against flat timing.
+set arcs [expr {$corner eq "FF" ? "early" : "late"}]
+set name tif_tile_$corner
+if {[info exists ::env(VIEW_ARCS)]} {
+  if {$::env(VIEW_ARCS) ni {early late}} {
+    error "abstract: VIEW_ARCS is $::env(VIEW_ARCS), not early or late"
+  }
+  set arcs $::env(VIEW_ARCS)
+  set name tif_tile_${corner}_$arcs
+}
+set lib $out/$name.lib
+write_timing_model -library_name $name -cell_name tif_tile $lib
 source flow/model_checks.tcl
-model_check_derates $lib {clk ring_clk} [expr {$corner eq "FF"}] {5 20 50 100}
+model_check_derates $lib {clk ring_clk} [expr {$arcs eq "early"}] {5 20 50 100}
 
 # Before the tree is built, write_timing_model still times the unbuffered clock nets as a
 # clock tree path (hundreds of ps), which the top would subtract from every arc. Those
@@ -146,7 +159,7 @@ puts "abstract: max_transition $input_transition ps on $limited inputs"
 # as well as along the spine, where global route overflowed (911) at the spine's west
 # end with every layer of the tile closed.
 set open_layer M6
-if {$corner eq "SS"} {
+if {$corner eq "SS" && ![info exists ::env(VIEW_ARCS)]} {
   write_abstract_lef -bloat_occupied_layers $out/tif_tile.lef
   set stream [open $out/tif_tile.lef]
   set lines [split [read $stream] "\n"]
@@ -177,4 +190,4 @@ if {$corner eq "SS"} {
   close $stream
   puts "abstract: $open_layer left open over the tile except its supply pins"
 }
-puts "abstract: $out/tif_tile_$corner.lib from $odb with $sdc"
+puts "abstract: $lib ($arcs clock-to-output) from $odb with $sdc"

@@ -100,7 +100,9 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 .PHONY: check-view-agreement check-view-agreement-fault check-view-agreement-optimistic
 VIEW_AGREEMENT_OUT ?= $(BUILD)/own_checks/view_agreement
-VIEW_AGREEMENT_RUNS := func_setup_SS func_hold_FF shift_setup_SS shift_hold_FF
+# Setup and hold at every corner in both modes: setup through the late view of the corner,
+# hold through the early one (the hand-off's second views, mk/handoff.mk).
+VIEW_AGREEMENT_RUNS := $(foreach mode,func shift,$(foreach check,setup hold,$(foreach corner,SS TT FF,$(mode)_$(check)_$(corner))))
 VIEW_AGREEMENT_TIMEOUT ?= 1500
 VIEW_AGREEMENT_LIMIT_PS ?= 5.0
 VIEW_AGREEMENT_PESSIMISM_PS ?= 20.0
@@ -110,27 +112,34 @@ view_top_netlist = $(or $(TOP_NETLIST),$(BUILD)/tif_top/11_eco.v)
 view_top_spef = $(or $(TOP_SPEF),$(BUILD)/tif_top/11_eco.spef)
 view_tile_netlist = $(or $(TILE_NETLIST),$(BUILD)/tif_tile/11_eco.v)
 view_tile_spef = $(or $(TILE_SPEF),$(BUILD)/tif_tile/11_eco.spef)
-# the sign-off's tile views, not the flow's TILE_VIEWS, which default to the placed tile's abstract
+# the hand-off's tile views, whose first view at each corner is the sign-off's, not the flow's
+# TILE_VIEWS, which default to the placed tile's abstract
 VIEW_AGREEMENT_TOP_ODB ?= $(BUILD)/tif_top/11_eco.odb
-VIEW_AGREEMENT_TILE_VIEWS ?= $(BUILD)/tif_tile/views
+VIEW_AGREEMENT_TILE_VIEWS ?= $(BUILD)/handoff
 VIEW_AGREEMENT_TOP_VIEWS ?= $(BUILD)/handoff
 view_top_odb = $(VIEW_AGREEMENT_TOP_ODB)
 view_tile_views = $(VIEW_AGREEMENT_TILE_VIEWS)
 view_top_views = $(VIEW_AGREEMENT_TOP_VIEWS)
 view_inputs = $(view_top_netlist) $(view_top_spef) $(view_top_odb) $(view_tile_netlist) $(view_tile_spef) \
-  $(foreach corner,SS FF,$(view_tile_views)/tif_tile_$(corner).lib $(view_top_views)/tif_top_$(corner).lib)
+  $(sort $(foreach run,$(VIEW_AGREEMENT_RUNS),$(call view_lib,$(run),$(view_tile_views),tif_tile) \
+    $(call view_lib,$(run),$(view_top_views),tif_top)))
 # the files a flat session of the mode reads, besides the kit's
 view_flat_inputs = $(view_top_netlist) $(view_top_spef) $(view_tile_netlist) $(view_tile_spef) \
   constraints/tif_top_$(1).sdc $(VIEW_AGREEMENT_SDC_$(1)) scripts/view_agreement.tcl flow/platform.tcl
 
 # Reading the shift constraints takes most of a flat session's time, and all of it in one
-# thread, so at most 6 threads run: the two shift sessions with 2, every other with 1.
-VIEW_AGREEMENT_JOBS ?= 4
+# thread, so a shift session takes 2 threads and every other 1: with 6 jobs, at most 12 run.
+VIEW_AGREEMENT_JOBS ?= 6
 view_flat_threads = $(if $(filter shift,$(1)),2,1)
 
 view_run_mode = $(word 1,$(subst _, ,$(1)))
 view_run_check = $(word 2,$(subst _, ,$(1)))
 view_run_corner = $(word 3,$(subst _, ,$(1)))
+# the view that a run reads: the late one for setup and the early one for hold, which at SS and
+# TT are LEVEL_CORNER.lib and LEVEL_CORNER_early.lib, and at FF LEVEL_FF_late.lib and LEVEL_FF.lib
+# arguments: run, folder, level
+view_lib_suffix = $(if $(filter setup,$(call view_run_check,$(1))),$(if $(filter FF,$(call view_run_corner,$(1))),_late),$(if $(filter FF,$(call view_run_corner,$(1))),,_early))
+view_lib = $(2)/$(3)_$(call view_run_corner,$(1))$(call view_lib_suffix,$(1)).lib
 
 view_agreement_judge = $(PYTHON) scripts/view_agreement.py --limit $(VIEW_AGREEMENT_LIMIT_PS) \
   --pessimism $(VIEW_AGREEMENT_PESSIMISM_PS)
@@ -155,11 +164,11 @@ view-agreement-flat-%:
 
 view-agreement-top-%:
 	$(call view_agreement_session,top,$*,ODB=$(view_top_odb) SPEF=$(view_top_spef) \
-	  TILE_LIB=$(view_tile_views)/tif_tile_$(call view_run_corner,$*).lib,\
+	  TILE_LIB=$(call view_lib,$*,$(view_tile_views),tif_tile),\
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/view_agreement.tcl)
 
 view-agreement-wrapper-%: view-agreement-flat-%
-	$(call view_agreement_session,wrapper,$*,VIEW_LIB=$(view_top_views)/tif_top_$(call view_run_corner,$*).lib \
+	$(call view_agreement_session,wrapper,$*,VIEW_LIB=$(call view_lib,$*,$(view_top_views),tif_top) \
 	  FLAT=$(VIEW_AGREEMENT_OUT)/$*.flat.tsv,\
 	  $(STA) -no_init -threads 1 -exit scripts/view_agreement.tcl)
 

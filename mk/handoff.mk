@@ -103,6 +103,37 @@ $(HANDOFF)/tif_top_TT.lib $(HANDOFF)/tif_top_FF.lib: $(HANDOFF)/tif_top_%.lib: $
 	$(call handoff_run,tif_top_views_$*,$(call handoff_view_environment,$*),\
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/handoff_views.tcl)
 
+# The second view of each corner: the early one (earliest clock-to-output paths, for hold) at SS
+# and TT, where the first is late, and the late one (latest paths, for setup) at FF, where the
+# first is early. The tile's comes from the flow's own view script, with VIEW_ARCS set; the top's
+# reads the tile's view of the same kind.
+handoff_other_arcs = $(if $(filter FF,$(1)),late,early)
+handoff_other_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner)_$(call handoff_other_arcs,$(corner)).lib)
+handoff_view_corner = $(firstword $(subst _, ,$(1)))
+handoff_view_arcs = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF_WORK)/tif_tile_other_views.hash: FORCE
+	$(call handoff_need,$(BUILD)/tif_tile/11_eco.odb $(BUILD)/tif_tile/11_eco.spef)
+	$(call flow_stamp,$@,$(BUILD)/tif_tile/11_eco.odb $(BUILD)/tif_tile/11_eco.spef constraints/tif_tile_flow.sdc \
+	  flow/abstract.tcl flow/model_checks.tcl flow/platform.tcl)
+
+$(call handoff_other_libs,tif_tile): $(HANDOFF)/tif_tile_%.lib: $(HANDOFF_WORK)/tif_tile_other_views.hash
+	@mkdir -p $(@D)
+	$(call handoff_run,tif_tile_views_$*,CORNER=$(call handoff_view_corner,$*) VIEW_ARCS=$(call handoff_view_arcs,$*) \
+	  ODB=$(BUILD)/tif_tile/11_eco.odb SPEF=$(BUILD)/tif_tile/11_eco.spef SDC=constraints/tif_tile_flow.sdc \
+	  ABSTRACT_DIR=$(HANDOFF),$(OPENROAD) -no_init -threads 1 -exit flow/abstract.tcl)
+
+$(HANDOFF_WORK)/tif_top_other_views.hash: $(call handoff_spefs,tif_top) $(call handoff_other_libs,tif_tile) FORCE
+	$(call handoff_need,$(BUILD)/tif_top/11_eco.odb)
+	$(call flow_stamp,$@,$(BUILD)/tif_top/11_eco.odb $(call handoff_spefs,tif_top) $(call handoff_other_libs,tif_tile) \
+	  constraints/tif_top_flow.sdc scripts/handoff_views.tcl scripts/handoff_session.tcl flow/model_checks.tcl flow/platform.tcl)
+
+$(call handoff_other_libs,tif_top): $(HANDOFF)/tif_top_%.lib: $(HANDOFF_WORK)/tif_top_other_views.hash
+	$(call handoff_run,tif_top_views_$*,LEVEL=tif_top CORNER=$(call handoff_view_corner,$*) \
+	  VIEW_ARCS=$(call handoff_view_arcs,$*) OUT=$(HANDOFF) ODB=$(BUILD)/tif_top/11_eco.odb \
+	  SPEF=$(HANDOFF)/tif_top_$(call handoff_view_corner,$*).spef MACRO_LIBS=$(HANDOFF)/tif_tile_$*.lib,\
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/handoff_views.tcl)
+
 # constraints of each level, mode and corner, written out by the timer after it has read the
 # sign-off constraints on the final database at that corner alone, so that they source nothing
 # and name the reference pins that the sign-off picks at that corner
@@ -144,7 +175,8 @@ $(HANDOFF)/%_pins.txt: $(HANDOFF_WORK)/%_pins.hash
 handoff_files = $(sort $(addprefix $(HANDOFF)/,$(foreach pair,$(handoff_copies),$(firstword $(subst =, ,$(pair))))) \
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_spefs,$(level)) $(HANDOFF)/$(level)_pins.txt \
     $(call handoff_sdcs,$(level),$(HANDOFF_CORNERS))) \
-  $(HANDOFF)/tif_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tif_top_$(corner).lib))
+  $(HANDOFF)/tif_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tif_top_$(corner).lib) \
+  $(call handoff_other_libs,tif_tile) $(call handoff_other_libs,tif_top))
 
 handoff-files:
 	@$(handoff_make) -j $(HANDOFF_JOBS) handoff-outputs

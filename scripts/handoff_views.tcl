@@ -33,21 +33,13 @@ foreach lib $macro_libs {
 }
 
 # constraints
-# write_timing_model folds a clock port's driving cell into every arc (about 25 ps on ASAP7),
-# so the driving cell stays off the clock ports.
+# write_timing_model folds each input's driving cell into the arcs and checks of that input
+# (about 25 ps at a clock port on ASAP7), and the level above adds its own driver's delay into
+# the view pin's capacitance again. At scan_in[17], whose pin carries 4.25 fF of wire, the SS
+# view read 7.1 ps more hold slack than flat timing in shift mode (release 1.0.1), so the
+# driving cell stays off every port. The checks become tables over the input edge below.
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set clock_ports [clock_ports]
-  set ports {}
-  foreach port [get_ports [lindex $args end]] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend ports $port
-    }
-  }
-  if {[llength $ports] > 0} {
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-  }
-}
+proc set_driving_cell {args} {}
 read_sdc $sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
@@ -67,13 +59,25 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # timing model
-set lib $out/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner -cell_name $level $lib
+# The view at SS and TT carries the latest clock-to-output paths, for setup, and that at FF the
+# earliest, for hold. VIEW_ARCS (early or late) writes the other kind, as LEVEL_CORNER_early.lib
+# or _late.lib.
+set arcs [expr {$corner eq "FF" ? "early" : "late"}]
+set name ${level}_$corner
+if {[info exists ::env(VIEW_ARCS)]} {
+  if {$::env(VIEW_ARCS) ni {early late}} {
+    error "handoff_views: VIEW_ARCS is $::env(VIEW_ARCS), not early or late"
+  }
+  set arcs $::env(VIEW_ARCS)
+  set name ${level}_${corner}_$arcs
+}
+set lib $out/$name.lib
+write_timing_model -library_name $name -cell_name $level $lib
 
 # The checks get the derates that write_timing_model leaves out, as tables over the input
-# edge, and the fast view takes the earliest clock-to-output paths (flow/model_checks.tcl).
+# edge, and an early view takes the earliest clock-to-output paths (flow/model_checks.tcl).
 source flow/model_checks.tcl
-model_check_derates $lib {clk ring_clk} [expr {$corner eq "FF"}] {5 20 50 100}
+model_check_derates $lib {clk ring_clk} [expr {$arcs eq "early"}] {5 20 50 100}
 
 # The model's setup and hold at an input are scalars, timed at the slew of the SDC's driving
 # cell, so a slow edge at a data input would go unseen above. Every data input carries the
@@ -147,4 +151,4 @@ if {[info exists ::env(LEF)]} {
   close $stream
   puts "handoff_views: $::env(LEF)"
 }
-puts "handoff_views: $lib from $::env(ODB) with $sdc"
+puts "handoff_views: $lib ($arcs clock-to-output) from $::env(ODB) with $sdc"
