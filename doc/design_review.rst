@@ -253,6 +253,13 @@ Release run), the protocol models (``make model``) at commit 0cc4185.
      - ``make check-view-agreement`` failed all eight verdicts on the release 1.0 views (tile +34.5 ps,
        top +76.4 ps). On the views of release 1.0.1 it passes all eight, every group within
        +3.1 ps, and the case with 10 ps less setup fails as it must (run record Release run).
+       Run at the other pairs of check and corner on the same databases, the single views read up
+       to 26.7 ps too much hold slack at SS and 20.7 ps too much setup slack at FF, at outputs whose
+       clock-to-output a view carries once. The hand-off now has an early and a late view at each
+       corner, the top's views are written with no driving cell on their ports (7.1 ps at the top's
+       ``scan_in[17]``), and the check compares setup and hold at SS, TT and FF: all 24 verdicts
+       pass, the tile's views within +4.8 ps and the top's within +1.7 ps (run record Liberty views
+       against the release 1.0 layout).
    * - R18
      - The tile's bench ran its ratio-locked crossing cases with ring_clk at 5.33 ns (six clk periods),
        slower than the specified 4 ns, so a crossing fault seen only when a toggle falls within fewer

@@ -640,8 +640,10 @@ target builds nothing through the flow and stops at a missing file. It then read
      - ``tif_tile.lef``, ``tif_top.lef``
      - the tile's views (``flow/abstract.tcl``), ``scripts/handoff_views.tcl`` for the top
    * - timing models
-     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - the tile's views, ``scripts/handoff_views.tcl`` for the top
+     - late views (setup): ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF_late.lib``; early views
+       (hold): ``LEVEL_SS_early.lib``, ``LEVEL_TT_early.lib``, ``LEVEL_FF.lib``
+     - the tile's views and ``flow/abstract.tcl`` with ``VIEW_ARCS`` for its second views,
+       ``scripts/handoff_views.tcl`` for the top
    * - constraints
      - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` and the corners SS, TT and FF
        (``tif_top_func_SS.sdc`` and so on)
@@ -664,8 +666,12 @@ them in ``HANDOFF_RC_RULES_TT`` and ``HANDOFF_RC_RULES_FF``.
 
 The Liberty views of both levels are timing models of the routed level with its SPEF, written one corner
 per session, because with several corners loaded ``write_timing_model`` gives every view the slow
-corner's clock-to-output. They are written from ``constraints/LEVEL_flow.sdc`` without the driving cell
-on the clock ports, which the model would otherwise fold into every arc, and carry no source latency.
+corner's clock-to-output. They are written from ``constraints/LEVEL_flow.sdc`` and carry no source
+latency. ``write_timing_model`` folds an input's driving cell into that input's arcs and checks, where the
+level above adds its own driver's delay again, so the top's views are written with no driving cell on any
+port, and the tile's with none on its clock ports (its data inputs keep the SDC's ``BUFx4``, which the
+views that the top was built on carry; run record Liberty views against the release 1.0 layout, Every
+corner on the release 1.0.1 layout).
 The clock ports are timed from a fixed edge instead: 22, 16 and 13 ps at SS, TT and FF on the tile, the
 edge of the top's column buffers, and 15, 10 and 8 ps on the top, that of the sign-off's port driver. The
 tile's clock pins carry a transition limit of 35, 28 and 22 ps at those corners, which the top's trees
@@ -679,9 +685,22 @@ every view after it is written. Each setup and hold value gets the difference th
 the worst path from its input to the registers of its clock, and becomes a table over the edge at the
 input (5, 20, 50 and 100 ps), measured with that edge on the block's input pins. The check values
 therefore already carry the block's own derates. The clock-to-output and combinational arcs are written
-without derates, and the level above derates them as it derates its own cells. The SS and TT views carry
-the latest clock-to-output paths, for setup, and the FF views the earliest, for hold (8.2 ps apart at the
-tile's ``hit_cores[11]`` at FF on the release 1.0 layout).
+without derates, and the level above derates them as it derates its own cells.
+
+A view holds one clock-to-output table per arc, so each corner has two views: a late one with the latest
+clock-to-output paths, for setup, and an early one with the earliest, for hold (8.2 ps apart at the
+tile's ``hit_cores[11]`` at FF on the release 1.0 layout). The flow's own views are the late ones at SS
+and TT and the early one at FF; the hand-off adds the others. A timer reads both at a corner, for example
+in OpenSTA::
+
+    read_liberty -max tif_tile_SS.lib
+    read_liberty -min tif_tile_SS_early.lib
+
+On the release 1.0.1 databases, so read at SS, the top's worst hold path from ``u_tile_0``'s
+``hit_cores`` read 109.6 ps of slack against 122.8 ps through the SS view alone, and its setup stayed
+at 572.7 ps. With one view a corner, hold at SS read up to 26.7 ps more slack than flat timing and setup
+at FF up to 20.7 ps. The top's early and late views time the tiles through the tile's views of the same
+kind.
 
 .. list-table:: Derates when timing through the views
    :header-rows: 1
@@ -738,42 +757,67 @@ SPEF together (``make check-view-agreement``, part of ``make handoff``). For the
 the tile pins are compared as the top's sign-off times them through the tile's view and as flat timing
 times them through the tile's netlist, for each tile and pin group. For the top, the worst path at each
 port group of a wrapper around the top's own view is compared with the same group in flat timing. Setup
-is compared at SS and hold at FF, in both modes. A view fails where it reads more than 5 ps more slack
+and hold are compared at SS, TT and FF in both modes, 24 verdicts, setup through each corner's late view
+and hold through its early view. A view fails where it reads more than 5 ps more slack
 than flat timing on any group (``VIEW_AGREEMENT_LIMIT_PS``), or more than 20 ps less on a clk group in
 functional mode (``VIEW_AGREEMENT_PESSIMISM_PS``). ``check-view-agreement-optimistic`` writes a tile view
 with every setup value 10 ps smaller and must fail on a tile's pins.
 
-In release 1.0.1 the check passes every verdict (``make handoff`` of the clean run, 578 s). The table gives the largest
-difference over the compared groups, positive where the view reads more slack than flat timing, and
-the case with 10 ps less setup fails on ``u_tile_4``'s ``ring_rst`` at +9.2 ps. On the views of release
-1.0 the same check failed all eight verdicts (run record Liberty views against the release 1.0 layout).
+On the databases of release 1.0.1 the check passes all 24 verdicts (``make handoff``, run record Liberty
+views against the release 1.0 layout, Every corner on the release 1.0.1 layout), and the case with 10 ps
+less setup fails on ``u_tile_4``'s ``ring_rst`` at +9.2 ps. The table gives the largest difference in ps
+over the compared groups, positive where the view reads more slack than flat timing. The largest is the
+tile's +4.8 ps in hold at SS on ``u_tile_6``'s ``req`` pins, whose views keep the SDC's driving cell on
+their data inputs (the top's views do not). With one view a corner, hold at SS read up to 26.7 ps too
+much slack and setup at FF up to 20.7 ps, and on the views of release 1.0 the check of setup at SS and
+hold at FF alone failed all eight verdicts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
 
    * - View
      - Mode
-     - Setup at SS
-     - Hold at FF
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
    * - tile
      - functional
-     - +1.0 ps (``u_tile_6`` scan_out)
-     - +2.7 ps (``u_tile_6`` ring_rst)
+     - +1.0
+     - +1.8
+     - +1.8
+     - +4.8
+     - +3.1
+     - +2.7
    * - tile
      - shift
-     - +0.8 ps (``u_tile_1`` ring_out)
-     - +1.3 ps (``u_tile_5`` scan_out)
+     - +0.8
+     - +0.5
+     - +0.5
+     - +2.4
+     - +1.8
+     - +1.3
    * - top
      - functional
-     - +0.5 ps (``scan_out``)
-     - +0.7 ps (``fill``)
+     - +0.5
+     - +0.7
+     - +0.1
+     - +0.0
+     - +0.2
+     - +0.1
    * - top
      - shift
-     - +0.0 ps (``ring_rst_n``)
-     - +3.1 ps (``scan_in``)
+     - +1.7
+     - +1.0
+     - +0.8
+     - +1.0
+     - +0.5
+     - +0.3
 
-The largest pessimism on a clk group in functional mode is 3.4 ps (the top's ``scan_in``).
+The largest pessimism on a clk group in functional mode is 2.9 ps (the tile's ``req`` into ``u_tile_7``,
+setup at SS).
 
 Not checked
 -----------

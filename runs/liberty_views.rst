@@ -90,4 +90,64 @@ clock port a buffer of its own. On the layout of release 1.0.1 every view reads 
 timing, and the check passes all eight verdicts (run record Release run).
 
 The tile's views take 50 to 70 s per corner to write, against 25 to 30 s before, and the top's 15 s
-more. Nothing here was run at TT, where the views are written the same way.
+more. Nothing in this section was run at TT, where the views are written the same way; the next section was.
+
+Every corner on the release 1.0.1 layout
+----------------------------------------
+
+The view check compared setup at SS and hold at FF only. On the databases of the clean run of release
+1.0.1 (commit 0eabdaa), ``make check-view-agreement`` was run with the other pairs as well: hold at SS
+and TT through the SS and TT views and setup at FF and TT through the FF views. The TT run overlapped a
+hand-off that wrote the top's views again with the same contents, so its verdict on the inputs failed;
+its other verdicts stand. Setup at TT passed. The others failed:
+
+.. list-table:: Largest optimism (ps), functional and shift mode, one view a corner
+   :header-rows: 1
+
+   * - Level
+     - Hold at SS
+     - Hold at TT
+     - Setup at FF
+   * - tile
+     - +19.6, +22.9
+     - +12.3, +14.7
+     - +11.0, +10.0
+   * - top
+     - +26.7, +24.6
+     - +18.9, +16.6
+     - +20.7, +20.1
+
+The worst groups were the tiles' ``scan_out`` and the top's ``inv_ready`` and ``scan_out``: outputs,
+whose clock-to-output arcs a single view carries once. The SS and TT views hold the latest paths, so hold
+through them sees outputs change too late, and the FF view holds the earliest, so setup through it sees
+them change too early.
+
+Two views a corner
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` now writes a second view at each corner: ``LEVEL_SS_early.lib`` and
+``LEVEL_TT_early.lib`` with the earliest clock-to-output paths, and ``LEVEL_FF_late.lib`` with the latest.
+The tile's come from the flow's own view script (``flow/abstract.tcl`` with ``VIEW_ARCS`` set), and the
+top's time the tiles through the tile views of the same kind. Without ``VIEW_ARCS`` the script writes
+the flow's views as before: run by hand on this build, it wrote the tile's SS, TT and FF views with the
+same lines (SS and FF byte for byte in the flow's environment, and in another environment with two timing
+groups of an input in the other order; TT byte for byte in both). The view check now compares setup through the late view and hold through the early
+view at SS, TT and FF in both modes, 24 verdicts. With those views 23 passed; the top's view in shift
+mode read 7.1 ps too much hold slack at SS on ``scan_in[17]`` (4.2 ps at TT, 3.1 ps at FF).
+
+Driving cells off the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` counts an input's driving cell into the input's checks, as it does at a clock
+port, and the level above adds its own driver's delay into the view pin's capacitance again.
+``scan_in[17]`` carries 4.25 fF of wire to its first buffer, where the SDC's ``BUFx4`` takes 6.6 ps at SS,
+so hold read that much too much slack and setup that much too little. The top's views are now written
+with no driving cell on any port; the clock ports keep their fixed edge and the checks their tables over
+the input edge. With the views written so from the same databases, the wrapper sessions of the six SS
+and FF runs read every port group within 3 ps of flat timing (``scan_in`` +0.9 ps in hold at SS, from
++7.1), and the whole check, in ``make handoff`` on the same databases, passes all 24 verdicts: the top's views
+within +1.7 ps of flat timing and the tile's within +4.8 ps.
+
+The tile's views keep the SDC's driving cell on their data inputs, because the top was built and signed
+off on them and writing them otherwise means building the top again. Their largest optimism is
++4.8 ps (hold at SS into ``u_tile_6``'s ``req`` pins), inside the 5 ps of the check but close to it.

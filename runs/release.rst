@@ -149,6 +149,21 @@ read back alone, gives the sign-off's port slacks (``check-handoff-sdc``, 237 s)
    PASS view agreement: 0 of 8 verdicts fail, limits +5.0 ps and -20.0 ps on clk paths
    PASS check-view-agreement-optimistic: the view with 10 ps less setup fails on +9.2 ps (u_tile_4 ring_rst)
 
+The same check, run on these databases at the other pairs of check and corner, showed the single views
+up to 26.7 ps optimistic in hold at SS and 20.7 ps in setup at FF. Commit 723ce36 added an early and a
+late view at each corner to the hand-off, wrote the top's views without a driving cell on their ports,
+and made the check compare setup and hold at SS, TT and FF (run record Liberty views against the release
+1.0 layout, Every corner on the release 1.0.1 layout). It changes no stage of ``make signoff``. ``make
+handoff`` of commit 723ce36 on this run's databases, from an empty hand-off folder, took 1,148 s and passed: every file
+written (121 s), ``check-handoff-sdc`` (212 s), ``check-view-agreement`` with all 24 verdicts, every view
+within +4.8 ps of flat timing (803 s), and its failing case::
+
+   PASS view agreement: 0 of 24 verdicts fail, limits +5.0 ps and -20.0 ps on clk paths
+   PASS check-view-agreement-optimistic: the view with 10 ps less setup fails on +9.2 ps (u_tile_4 ring_rst)
+
+The tile's views of the first kind and the IR maps are byte for byte those of the hand-off of commit
+0eabdaa; the top's views differ in their values, being written without the driving cells.
+
 ``make pictures`` then drew the pictures of both levels from the same databases. They, and the IR maps of
 this hand-off, are byte for byte those of the second run below, which are in ``runs/`` and ``runs/ir/``.
 On the second run's databases ``make handoff`` had taken 1,077 s (view check 691 s), and

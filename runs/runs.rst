@@ -447,3 +447,33 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 0
      - 1,226.4
      - Release run
+   * - view check of the release 1.0.1 views at the other pairs of check and corner (12 of 16 verdicts fail: hold at SS up to +26.7 ps, setup at FF up to +20.7 ps)
+     - both
+     - hand-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Liberty views against the release 1.0 layout
+   * - view check with an early and a late view a corner (23 of 24 verdicts pass; top scan_in +7.1 ps, hold at SS)
+     - both
+     - hand-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Liberty views against the release 1.0 layout
+   * - view check with the top's views written without driving cells (24 of 24 verdicts pass, within +4.8 ps)
+     - both
+     - hand-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Liberty views against the release 1.0 layout

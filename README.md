@@ -10,14 +10,17 @@ SystemVerilog to GDS with the project's own Yosys and OpenROAD Tcl flow driven b
 
 ![routed top level, eight tiles around the spine](runs/tif_top_routed.png)
 
-Release 1.0.1 is the commit that carries this README, whose design, constraints and flow are those of
-commit cb17d2c (the commits after it add run records, documents, pictures and the recorded sign-off
-figures). `make signoff` ran as one command from a clean clone of commit 0eabdaa, which has that design
-and flow, with an empty build folder and the locked limits compared, and ended with no step failed in
-6,930 s. It rebuilt both levels from RTL; `signoff` gives SIGNOFF PASS at both levels, die-area goals
-included, in both modes, and every own check passes: the layout checks, the scan shift and four-state
-simulations on the final netlists, and flat timing of the whole design at SS, TT and FF in both modes.
-`signoff run --release` passes at both levels, `make handoff` passes with the view check, and
+Release 1.0.1 is the commit that carries this README. Its design, constraints and build flow are those
+of commit cb17d2c. Commit 723ce36 changed only the hand-off: an early and a late view a corner, the
+top's views written without driving cells and the view check at every corner; the flow's view script
+gained a setting for the second views, which the build does not set. The other commits after cb17d2c add
+run records, documents, pictures and the recorded sign-off figures. `make signoff` ran as one command
+from a clean clone of commit 0eabdaa, which has that design and build flow, with an empty build folder
+and the locked limits compared, and ended with no step failed in 6,930 s. It rebuilt both levels from
+RTL; `signoff` gives SIGNOFF PASS at both levels, die-area goals included, in both modes, and every own
+check passes: the layout checks, the scan shift and four-state simulations on the final netlists, and
+flat timing of the whole design at SS, TT and FF in both modes. `signoff run --release` passes at both
+levels, `make handoff` of commit 723ce36 on those databases passes with the view check, and
 `signoff/pending` is empty. An earlier clean run of commit 22d50d7 failed the top's setup at SS by
 21.8 ps, which commit cb17d2c fixed (run record Release run).
 
@@ -49,7 +52,7 @@ run). Flat timing reads both levels' netlists and SPEF together.
 | scan chains | at most 400 flops, within 5% | 12 chains of 274 to 275 | 3 chains of 284 to 285; 274 to 285 over both (3.9%) |
 | cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,357 placed | 2,967 synthesized, 9,479 placed |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
-| Liberty views against flat timing | at most 5 ps optimistic (the project's own check) | within +2.7 ps | within +3.1 ps |
+| Liberty views against flat timing | at most 5 ps optimistic (the project's own check) | within +4.8 ps, setup and hold at SS, TT and FF in both modes | within +1.7 ps, the same |
 | scan shift and four-state, final netlists | every chain; no control output unknown | pass (12 chains), pass | pass (99 chains), pass |
 | bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 30/30 and 19/20 with the tile's own bench (11 runs) | pass, 100%, 28/30 and 18/20 |
 
@@ -80,7 +83,7 @@ and no other environment variable than the path.
 | `make tif_top-eco TILE_VIEWS=build/tif_tile/views TILE_GDS=build/tif_tile/11_eco.gds` | top on the routed tile, through the same stages |
 | `make signoff` | both levels from RTL to GDS, `signoff` at both levels with the power virus and the shift workload, and the own checks on the final databases, side by side where they can be |
 | `make check-flat-timing` | flat timing across the hierarchy: registers, port paths and the balance across the tile pins (with `check-flat-timing-fault`) |
-| `make handoff` | hand-off views of both levels in build/handoff, with `check-handoff-sdc`, then `check-view-agreement` (each view against flat timing) and its failing case on a view with 10 ps less setup |
+| `make handoff` | hand-off views of both levels in build/handoff, with an early and a late Liberty view a corner, and `check-handoff-sdc`, then `check-view-agreement` (each view against flat timing, setup and hold at SS, TT and FF) and its failing case on a view with 10 ps less setup |
 | `make pictures` | placed and routed pictures of both levels from the final databases, and one of the top's west end, in build/pictures |
 | `make model` | the Murphi protocol models (outside CI, 538 s at commit 0cc4185) |
 
@@ -89,7 +92,8 @@ In the clean run of release 1.0.1 (commit 0eabdaa, from 20:50 to 22:45 UTC, 6,93
 `signoff-tile-shift` (317 s) beside the top's build. Then `signoff-top` took 1,369 s,
 `signoff-top-shift` 109 s, flat timing 1,504 s (six sessions, two at a time), the four-state and scan
 shift simulations 57 s and 301 s and the layout checks 5 s each. A whole clean run therefore takes about
-1 h 55 min. `make handoff` then took 911 s, of which the view check 578 s.
+1 h 55 min. `make handoff` of commit 723ce36 then took 1,148 s, of which the view check (24 verdicts)
+803 s.
 
 `build/` is a link to a folder under /var/cache on the development machines and a plain folder in CI.
 Every stage is keyed on a hash of its inputs' contents and runs with a pinned thread count.
@@ -111,11 +115,16 @@ run are in `runs/`, with the table of runs.
 
 ## Known weaknesses
 
-- The Liberty views carry one clock-to-output table per arc: the latest paths in the SS and TT views and
-  the earliest in the FF view. Hold at SS through the SS view and setup at FF through the FF view read up
-  to the spread between the two (8.2 ps at the tile's `hit_cores[11]` at FF on the release 1.0 layout)
-  more slack than the layout at the outputs. The view check compares setup at SS and hold at FF only,
-  and judges pessimism on the clk paths in functional mode only.
+- The tile's views keep the SDC's driving cell (`BUFx4`) on their data inputs, which `write_timing_model`
+  counts into each input's checks while the level above adds its own driver's delay again. They read up
+  to +4.8 ps more slack than flat timing (hold at SS into `u_tile_6`'s `req` pins), against the check's
+  5 ps. The top was built and signed off on these views, so writing them without it means building the
+  top again; the top's own views are written without it and read within +1.7 ps.
+- A view holds one clock-to-output table per arc, so the hand-off has two views a corner, and a timer
+  that reads only one of them (say `tif_tile_SS.lib` for hold at SS) reads up to 26.7 ps too much slack.
+  `signoff` times the top through one tile view a corner, so its hold at SS and TT and its setup at FF
+  read the tiles' outputs that way; flat timing, which passes at every corner, is the check of those.
+- The view check judges pessimism on the clk paths in functional mode only.
 - The views' setup and hold tables end at a 100 ps input edge, the inputs' limit, and each check value is
   that of the worst path from its input, so paths of other registers through the same input may read a
   few ps more pessimistic.
