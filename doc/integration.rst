@@ -767,8 +767,11 @@ On the databases of release 1.0.1 the check passes all 24 verdicts (``make hando
 views against the release 1.0 layout, Every corner on the release 1.0.1 layout), and the case with 10 ps
 less setup fails on ``u_tile_4``'s ``ring_rst`` at +9.2 ps. The table gives the largest difference in ps
 over the compared groups, positive where the view reads more slack than flat timing. The largest is the
-tile's +4.8 ps in hold at SS on ``u_tile_6``'s ``req`` pins, whose views keep the SDC's driving cell on
-their data inputs (the top's views do not). With one view a corner, hold at SS read up to 26.7 ps too
+tile's +4.8 ps in hold at SS on ``u_tile_6``'s ``req`` pins. The tile's views keep the SDC's driving cell
+on their data inputs, which cost the top's views up to 7.1 ps; a tile view written by hand without it (SS,
+early, compared in functional hold only) read +2.8 ps there and at most +3.3 ps (``rst`` into
+``u_tile_6``). The hand-off keeps the tile's views as the top was built on them, since writing them
+otherwise means building the top again. With one view a corner, hold at SS read up to 26.7 ps too
 much slack and setup at FF up to 20.7 ps, and on the views of release 1.0 the check of setup at SS and
 hold at FF alone failed all eight verdicts.
 

@@ -151,3 +151,7 @@ within +1.7 ps of flat timing and the tile's within +4.8 ps.
 The tile's views keep the SDC's driving cell on their data inputs, because the top was built and signed
 off on them and writing them otherwise means building the top again. Their largest optimism is
 +4.8 ps (hold at SS into ``u_tile_6``'s ``req`` pins), inside the 5 ps of the check but close to it.
+``flow/abstract.tcl`` with the driving cell dropped from every port, run by hand on the same database for
+the early SS view and compared in functional hold at SS only (the top's session and the judge of
+``check-view-agreement`` against that run's flat session), read +2.8 ps at that group and at most
++3.3 ps (``rst`` into ``u_tile_6``), so the driving cell gives about 2 ps of the +4.8 ps.

@@ -115,11 +115,13 @@ run are in `runs/`, with the table of runs.
 
 ## Known weaknesses
 
-- The tile's views keep the SDC's driving cell (`BUFx4`) on their data inputs, which `write_timing_model`
-  counts into each input's checks while the level above adds its own driver's delay again. They read up
-  to +4.8 ps more slack than flat timing (hold at SS into `u_tile_6`'s `req` pins), against the check's
-  5 ps. The top was built and signed off on these views, so writing them without it means building the
-  top again; the top's own views are written without it and read within +1.7 ps.
+- The tile's views keep the SDC's driving cell (`BUFx4`) on their data inputs, which
+  `write_timing_model` counts into each input's checks while the level above adds its own driver's delay
+  again (up to 7.1 ps at the top's views, which are now written without it and read within +1.7 ps). The
+  tile's views read up to +4.8 ps more slack than flat timing (hold at SS into `u_tile_6`'s `req` pins),
+  against the check's 5 ps; a tile view written by hand without it read +2.8 ps there (hold at SS,
+  functional mode, the only pair tried). The top was built and signed off on these views, so writing
+  them without it means building the top again.
 - A view holds one clock-to-output table per arc, so the hand-off has two views a corner, and a timer
   that reads only one of them (say `tif_tile_SS.lib` for hold at SS) reads up to 26.7 ps too much slack.
   `signoff` times the top through one tile view a corner, so its hold at SS and TT and its setup at FF
