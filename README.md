@@ -73,8 +73,8 @@ It runs the reference model's directed cases, `signoff run --only lock,design,be
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
 and its failing case, the four-state reset simulations and the tile bench's failing case. A clean clone
-passed all eleven steps in 963 s at commit cb17d2c (and in 916 s at commit 22d50d7), with an empty HOME
-and no other environment variable than the path.
+passed all eleven steps in 839 s at commit 06249cb (and in 853 s at commit 2e7add9 and 881 s at commit
+40ff88b), with an empty HOME and no other environment variable than the path.
 
 | target | what it does |
 |---|---|
