@@ -190,8 +190,9 @@ otherwise:
 - the clk domain is out of reset,
 - no same-tile pair transferred at edge n.
 
-A same-tile pair is two fills transferred at one edge whose cores are both 95 or below and lie in one tile
-(the same value of core / 12 in integer division). A lane whose core is above 95 never forms a pair.
+A same-tile pair is two fills or flushes transferred at one edge whose cores are both 95 or below and
+lie in one tile (the same value of core / 12 in integer division). A lane whose core is above 95 never
+forms a pair.
 Outside resets the filter therefore takes one request and two fills at every edge except the edge after a
 same-tile pair.
 
@@ -449,7 +450,8 @@ Configuration ring
 
 The ring carries 8 data bits and a frame bit on ``ring_clk``. It runs from ``ring_in_*`` through a top
 register, the nodes of tiles 0 to 7 in order and a second top register to ``ring_out_*``. Every node adds
-one register stage, so a byte at ``ring_in`` at edge p appears at ``ring_out`` at edge p + 10.
+one register stage, so a frame byte at ``ring_in`` at edge p appears at ``ring_out`` at edge p + 10.
+``ring_out_data`` is undefined while ``ring_out_frame`` is low.
 
 Frame format
 ~~~~~~~~~~~~
@@ -477,7 +479,8 @@ A frame is three consecutive bytes with ``ring_in_frame`` high on each.
 Tile k is therefore addressed by hop count k, and a frame leaves the ring with its hop count less 8.
 A hop count of 8 or more addresses no tile. Frames may follow back to back, and after byte 2 the next byte
 with the frame bit high is byte 0 of a new frame. A frame whose frame bit falls before byte 2 writes
-nothing, and every node forwards the bytes it received. Frames take effect in the order they pass a node.
+nothing, and every node forwards its bytes as those of a whole frame. Frames take effect in the order
+they pass a node.
 
 .. _interface-registers:
 
@@ -546,9 +549,12 @@ of tile k acts on it at edge p + k + 1.
 - A write acts on no request transferred before the time of edge p, and on every request transferred
   at least k + 4 ``ring_clk`` periods after it. A request in between may see either value of each bit.
 - A write of EXT_LIMIT applies in the same way to fills. A fill transferred in between may be merged
-  under either value, so its outcome is one of the two that rules 2 and 4 give.
+  under either value, so its outcome is that of the merge rules under one of the two values.
 - Each STATUS bit reads the full state of its core at some clk edge in the 64 ``clk`` cycles before edge
-  p + k + 1. For 64 ``clk`` cycles after a reset of either domain ends, STATUS may also read 0.
+  p + k + 1. After a same-tile pair at edge n, the state at edge n + 1 may be that after lane 0 alone.
+  For 64 ``clk`` cycles after a ring reset ends, STATUS may also read 0. From edge r of a clk reset until
+  64 ``clk`` cycles after edge s, a STATUS bit may also read 0 or the full state of its core at some clk
+  edge in the 64 ``clk`` cycles before r.
 
 .. _interface-resets:
 
@@ -619,8 +625,8 @@ Reset of the clk domain
    * - Flush at the first edge with ready high.
      - Clears the core, and the core is targeted only by its later fills from then on.
    * - Tile registers and frames.
-     - Unaffected. Requests after ready rises see the values the ring registers hold, including writes made
-       during the reset.
+     - Unaffected. Requests after ready rises see every write acted on before edge s, and later writes as
+       given under Ring timing.
 
 Reset of the ring domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,8 +642,9 @@ Reset of the ring domain
    * - ``ring_out_frame``.
      - Low from edge g + 4 until the first frame accepted after the reset arrives.
    * - Tile registers.
-     - Every register holds its default from edge g + 4, and writes made before are lost.
-   * - Frames offered while ``ring_rst_n`` is low or before edge h + 4.
+     - A frame whose node acts on it at edge g + 3 or earlier (p + k + 1 <= g + 3) is handled normally, and
+       its write is lost with the others. Every register holds its default from edge g + 5.
+   * - Other frames offered before edge h + 4.
      - Dropped whole. They leave no write behind and do not appear at ``ring_out``.
    * - First frame after the reset.
      - Acted on when its byte 0 is at ``ring_in`` at edge h + 4 or later and ``ring_in_frame`` was low at
