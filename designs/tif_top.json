@@ -90,6 +90,7 @@
       "+test=directed",
       "+test=ring",
       "+test=resets",
+      "+test=reset_load",
       "+test=virus",
       "+test=shift"
     ]

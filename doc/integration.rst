@@ -378,7 +378,9 @@ Resets
 
 ``rst_n`` (clk domain) and ``ring_rst_n`` (ring domain) are asynchronous and active low at the top's
 pins. The top synchronizes each in its own domain with two flops and one more register, which drives the
-tiles and the top's logic with equal latency. No flop has an asynchronous reset. The chip's reset
+tiles and the top's logic with equal latency. The register behind ``inv_ready`` and ``fill_ready`` is
+cleared from the second flop, one edge earlier, so that ready is low at the first edge at which that
+logic is held in reset. No flop has an asynchronous reset. The chip's reset
 controller must follow the rules below, which are specified in full in the
 :ref:`Interface specification, section Resets <interface-resets>`.
 

@@ -187,8 +187,10 @@ on a valid input of the same cycle. Ready at edge n + 1 is high if all three of 
 otherwise:
 
 - every tile has loaded its configuration since its last clk reset (see :ref:`interface-resets`),
-- the clk domain is out of reset,
+- the clk domain is out of reset, which it is not from edge r + 3 of a clk reset until edge s,
 - no same-tile pair transferred at edge n.
+
+At edges r + 1 and r + 2 of a clk reset, ready therefore still follows these rules as before the reset.
 
 A same-tile pair is two fills or flushes transferred at one edge whose cores are both 95 or below and
 lie in one tile (the same value of core / 12 in integer division). A lane whose core is above 95 never
@@ -604,12 +606,12 @@ Reset of the clk domain
      - Outcome
    * - Request transferred at edge r - 6 or earlier.
      - Its result appears normally.
-   * - Request transferred at edges r - 5 to r + 3.
+   * - Request transferred at edges r - 5 to r + 2.
      - No result.
-   * - Fill or flush transferred at edge r + 3 or earlier.
+   * - Fill or flush transferred at edge r + 2 or earlier.
      - Acts normally on the requests whose results appear. After the reset the tables are in the reset
        state, whatever came before.
-   * - Edges r + 4 until ready rises.
+   * - Edges r + 3 until ready rises.
      - ``inv_ready`` and ``fill_ready`` are low, so nothing is transferred.
    * - ``target_valid``.
      - Low from edge r + 4 until the first result of a request transferred after the reset.

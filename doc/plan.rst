@@ -489,8 +489,8 @@ Verification
 The transaction-level reference model applies the rules of the interface specification, and its directed
 cases were derived from that document. The self-checking top-level testbench is written from
 the specification alone, separately from the RTL. It checks each tile where it stands, and its runs
-(``test=random``, ``test=ordering``, ``test=directed``, ``test=ring``, ``test=resets``, ``test=virus``
-and ``test=shift``) cover the cases of the Design review. The virus run measures the throughput and
+(``test=random``, ``test=ordering``, ``test=directed``, ``test=ring``, ``test=resets``,
+``test=reset_load``, ``test=virus`` and ``test=shift``) cover the cases of the Design review. The virus run measures the throughput and
 latency figures and gives the activity for power. The protocol models (``make model``) check the system
 contract and the ordering mechanisms. ``signoff`` judges both levels in both modes, and the project's own
 scripts cover the scan shift simulation, the four-state reset simulation, flat timing across the

@@ -8,6 +8,7 @@ module tif_tb;
   localparam int TRAFFIC_IDLE = 0;
   localparam int TRAFFIC_RANDOM = 1;
   localparam int TRAFFIC_VIRUS = 2;
+  localparam int TRAFFIC_FULL = 3;
 
   localparam int READY_UNKNOWN = 0;
   localparam int READY_STEADY = 1;
@@ -178,12 +179,20 @@ module tif_tb;
   bit reset_pending = 1'b1;
   bit rst_low = 1'b1;
   bit clk_discard = 1'b1;
-  int unsigned rst_fall_cycle = 0;
-  int unsigned rst_rise_cycle = NEVER;
   realtime ring_rise_time = 0;
-  realtime rst_rise_time = 0;
   int unsigned ready_rise_cycle = 0;
   int unsigned judge_from = RESET_REACH;
+  int unsigned ready_judge_from = READY_REACH;
+
+  // edges r and s of the last clk reset, each as the cycle whose offer the edge takes
+  int unsigned reset_edge_cycle = NEVER;
+  int unsigned release_edge_cycle = NEVER;
+  realtime release_edge_time = 0;
+  bit rst_n_at_edge = 1'b1;
+  realtime clk_rise_time = -1.0;
+  realtime rst_n_change_time = -1.0;
+  bit [2:0] offered_after_reset [1:READY_REACH];
+  bit [2:0] taken_after_reset [1:READY_REACH];
   int unsigned clk_release_at = NEVER;
   bit pair_previous = 1'b0;
 
@@ -303,6 +312,17 @@ module tif_tb;
   endfunction
 
   function automatic void clk_account(stimulus_t offer, bit request_taken, bit [1:0] fills_taken);
+    int unsigned after_reset;
+    if (ready_phase == READY_RESET && (request_taken || fills_taken != 2'b00)) begin
+      fail($sformatf("transfer at edge r + %0d of the clk reset (request %b, fills %b), expected none from edge r + %0d until ready rises",
+                     cycle - reset_edge_cycle, request_taken, fills_taken, READY_REACH));
+    end
+    if (reset_edge_cycle != NEVER && cycle > reset_edge_cycle && cycle <= reset_edge_cycle + READY_REACH) begin
+      after_reset = cycle - reset_edge_cycle;
+      offered_after_reset[after_reset] = {offer.req_valid, offer.fill_valid};
+      taken_after_reset[after_reset] = {request_taken, fills_taken};
+    end
+
     if (request_taken) begin
       accepted_requests++;
       if (!clk_discard) begin
@@ -332,14 +352,14 @@ module tif_tb;
   function automatic realtime ready_deadline();
     realtime clk_bound;
     realtime ring_bound;
-    clk_bound = rst_rise_time + clk_period / 2.0 + READY_CYCLES * clk_period;
+    clk_bound = release_edge_time + READY_CYCLES * clk_period;
     ring_bound = ring_rise_time + ring_period / 2.0 + READY_RING_PERIODS * ring_period;
     return (clk_bound > ring_bound) ? clk_bound : ring_bound;
   endfunction
 
   function automatic void check_ready();
     bit expected;
-    if (reset_pending && cycle >= rst_fall_cycle + RESET_REACH) begin
+    if (reset_pending && cycle >= reset_edge_cycle + READY_REACH) begin
       ready_phase = READY_RESET;
       reset_pending = 1'b0;
     end
@@ -348,15 +368,17 @@ module tif_tb;
       READY_STEADY: begin
         expected = !pair_previous;
         if (inv_ready !== expected || fill_ready !== expected) begin
-          fail($sformatf("ready inv %b fill %b, expected %b (%s)", inv_ready, fill_ready, expected,
-                         pair_previous ? "drain after a same-tile pair" : "no same-tile pair accepted"));
+          fail($sformatf("ready inv %b fill %b, expected %b (%s%s)", inv_ready, fill_ready, expected,
+                         pair_previous ? "drain after a same-tile pair" : "no same-tile pair accepted",
+                         reset_pending ? $sformatf(", edge r + %0d of the clk reset", cycle - reset_edge_cycle) : ""));
         end
         if (!expected) drain_cycles++;
       end
       READY_RESET: begin
-        if (rst_low || cycle <= rst_rise_cycle + RELEASE_REACH) begin
+        if (release_edge_cycle == NEVER || cycle <= release_edge_cycle + RELEASE_REACH) begin
           if (inv_ready !== 1'b0 || fill_ready !== 1'b0) begin
-            fail($sformatf("ready inv %b fill %b during clk reset", inv_ready, fill_ready));
+            fail($sformatf("ready inv %b fill %b at edge r + %0d, expected 0 from edge r + %0d until ready rises after the clk reset",
+                           inv_ready, fill_ready, cycle - reset_edge_cycle, READY_REACH));
           end
         end else if (inv_ready === 1'b1 && fill_ready === 1'b1) begin
           if (ring_held_at_release && (ring_in_reset || $realtime - clk_period / 2.0 < ring_rise_time + ring_period / 2.0)) begin
@@ -371,7 +393,7 @@ module tif_tb;
           for (int tile = 0; tile < TILES; tile++) status_changed_at[tile] = $realtime;
           clk_status_quiet = $realtime + STATUS_WINDOW * clk_period;
         end else if (!ring_in_reset && $realtime > ready_deadline()) begin
-          fail($sformatf("ready still low %0d cycles after rst_n rose", cycle - rst_rise_cycle));
+          fail($sformatf("ready still low at edge s + %0d of the clk reset", cycle - release_edge_cycle));
           $finish;
         end
       end
@@ -433,6 +455,9 @@ module tif_tb;
       end else if (traffic == TRAFFIC_VIRUS) begin
         current = source.virus_stimulus();
         have_current = 1'b1;
+      end else if (traffic == TRAFFIC_FULL) begin
+        current = script.full_load();
+        have_current = 1'b1;
       end
     end
     offer = have_current ? current : idle_stimulus();
@@ -454,10 +479,8 @@ module tif_tb;
     forever begin
       @(negedge clk);
       cycle++;
-      if (cycle >= judge_from) begin
-        check_ready();
-        check_target();
-      end
+      if (cycle >= ready_judge_from) check_ready();
+      if (cycle >= judge_from) check_target();
       clk_drive();
       if (cycle == clk_release_at) begin
         clk_release();
@@ -604,25 +627,52 @@ module tif_tb;
     end
   end
 
-  // reset control, called right after a tick of the clock concerned
+  // Edges r and s are taken where the top samples rst_n, at the rising edge of clk, so that the
+  // checks hold whenever in the cycle the bench moves the pin.
+  always @(rst_n) begin
+    rst_n_change_time = $realtime;
+    if ($realtime == clk_rise_time) fail("rst_n changed at a rising edge of clk");
+  end
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (rst_n_change_time == $realtime) fail("rst_n changed at a rising edge of clk");
+
+    // edge r
+    if (rst_n_at_edge && rst_n === 1'b0) begin
+      reset_edge_cycle = cycle;
+      release_edge_cycle = NEVER;
+      reset_pending = 1'b1;
+      for (int after = 1; after <= READY_REACH; after++) begin
+        offered_after_reset[after] = '0;
+        taken_after_reset[after] = '0;
+      end
+      if (ready_judge_from > cycle + READY_REACH) ready_judge_from = cycle + READY_REACH;
+      if (judge_from > cycle + RESET_REACH) judge_from = cycle + RESET_REACH;
+      while (pending.size() > 0 && pending[pending.size()-1].accept_cycle + LATENCY >= cycle + RESET_REACH) begin
+        void'(pending.pop_back());
+      end
+    end
+
+    // edge s
+    if (!rst_n_at_edge && rst_n === 1'b1) begin
+      release_edge_cycle = cycle;
+      release_edge_time = $realtime;
+    end
+    rst_n_at_edge = (rst_n !== 1'b0);
+  end
+
+  // reset control, called right after a tick of the clock concerned unless a delay is given
   function automatic void clk_assert();
     rst_n = 1'b0;
     rst_low = 1'b1;
-    rst_fall_cycle = cycle;
-    reset_pending = 1'b1;
     clk_discard = 1'b1;
     clk_status_quiet = ALWAYS;
-    if (judge_from > cycle + RESET_REACH) judge_from = cycle + RESET_REACH;
-    while (pending.size() > 0 && pending[pending.size()-1].accept_cycle + LATENCY >= cycle + RESET_REACH) begin
-      void'(pending.pop_back());
-    end
   endfunction
 
   function automatic void clk_release();
     rst_n = 1'b1;
     rst_low = 1'b0;
-    rst_rise_cycle = cycle;
-    rst_rise_time = $realtime;
     ring_held_at_release = ring_in_reset && $realtime - ring_fall_time >= 8 * ring_period;
   endfunction
 
@@ -1847,6 +1897,56 @@ module tif_tb;
     expect_config_only();
   endtask
 
+  // rst_n falls and rises the same time after a falling edge of clk, so that s is r + length
+  task automatic clk_reset_after(int unsigned length, realtime delay);
+    @(clk_tick);
+    if (delay > 0) #(delay);
+    clk_assert();
+    repeat (length) @(clk_tick);
+    if (delay > 0) #(delay);
+    clk_release();
+  endtask
+
+  // A request and two fills for different tiles are offered at every edge, so that ready alone
+  // decides what transfers around edge r.
+  task automatic test_reset_load();
+    int unsigned lengths [5] = '{8, 8, 8, 13, 24};
+    real phases [5] = '{0.0, 0.4, 0.65, 0.95, 0.25};
+    int unsigned leads [5] = '{40, 4, 33, 9, 50};
+    bit [2:0] expected;
+
+    bring_up();
+    flush_all();
+    set_forces();
+    for (int round = 0; round < 5; round++) begin
+      traffic = TRAFFIC_FULL;
+      wait_clk(leads[round]);
+      note($sformatf("clk reset of %0d cycles under full load, rst_n moved %0.3f ns after a falling edge of clk",
+                     lengths[round], phases[round] * clk_period));
+      clk_reset_after(lengths[round], phases[round] * clk_period);
+      while (clk_discard) @(clk_tick);
+
+      // request, lane 1 and lane 0 at edges r + 1 to r + 3
+      for (int after = 1; after <= READY_REACH; after++) begin
+        expected = (after < READY_REACH) ? 3'b111 : 3'b000;
+        if (offered_after_reset[after] != 3'b111) fail($sformatf("offers %03b at edge r + %0d, expected 111", offered_after_reset[after], after));
+        if (taken_after_reset[after] != expected) begin
+          fail($sformatf("transfers %03b at edge r + %0d, expected %03b", taken_after_reset[after], after, expected));
+        end
+      end
+      if (first_accept_after_ready != ready_rise_cycle) begin
+        fail($sformatf("first request after reset accepted in cycle %0d, ready rose in cycle %0d",
+                       first_accept_after_ready, ready_rise_cycle));
+      end
+      note($sformatf("r in cycle %0d, s at r + %0d, ready rose at r + %0d", reset_edge_cycle,
+                     release_edge_cycle - reset_edge_cycle, ready_rise_cycle - reset_edge_cycle));
+    end
+    wait_clk(40);
+    quiesce();
+    flush_all();
+    expect_config_only();
+  endtask
+
   task automatic test_virus();
     int unsigned window = 3000;
     int unsigned requests_before;
@@ -1928,6 +2028,7 @@ module tif_tb;
     // functional clocks stop before the mode changes
     @(clk_tick);
     judge_from = NEVER;
+    ready_judge_from = NEVER;
     ring_judge_from = NEVER;
     ready_phase = READY_UNKNOWN;
     clk_running = 1'b0;
@@ -2010,6 +2111,7 @@ module tif_tb;
       "directed": test_directed();
       "ring": test_ring();
       "resets": test_resets();
+      "reset_load": test_reset_load();
       "virus": test_virus();
       "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));

@@ -13,6 +13,10 @@ package tif_tb_pkg;
   localparam int RESET_REACH = 4;
   localparam int RELEASE_REACH = 3;
 
+  // Counted from edge r, the first clk edge that samples rst_n low. The intake and the fill router
+  // are held in reset from edge r + 3, so ready must already be low there.
+  localparam int READY_REACH = 3;
+
   // tile register map
   localparam logic [6:0] ADDR_FORCE_LO = 7'h00;
   localparam logic [6:0] ADDR_FORCE_HI = 7'h01;
@@ -672,6 +676,25 @@ package tif_tb_pkg;
       s.lane0 = first;
       s.lane1 = second;
       items.push_back(s);
+    endfunction
+
+    // a new request and fills for two different tiles, offered at one edge only
+    function stimulus_t full_load();
+      stimulus_t s;
+      int first_tile;
+      int second_tile;
+      s = idle_stimulus();
+      s.once = 1'b1;
+      s.req_valid = 1'b1;
+      s.req = source.request();
+      s.req.tag = next_tag;
+      next_tag = next_tag + 1'b1;
+      first_tile = source.below(TILES);
+      second_tile = (first_tile + 1 + source.below(TILES - 1)) % TILES;
+      s.fill_valid = 2'b11;
+      s.lane0 = source.fill(source.core_in_tile(first_tile));
+      s.lane1 = source.fill(source.core_in_tile(second_tile));
+      return s;
     endfunction
 
     function void idle(int unsigned count);

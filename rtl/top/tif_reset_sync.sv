@@ -1,6 +1,7 @@
 module tif_reset_sync (
   input  logic clk,
   input  logic rst_n,
+  output logic rst_next,
   output logic rst
 );
 
@@ -18,8 +19,11 @@ module tif_reset_sync (
     .sync_out(rst_n_sync)
   );
 
+  // rst_next is the value that rst takes at the next edge
+  assign rst_next = ~rst_n_sync;
+
   always_ff @(posedge clk) begin
-    rst <= ~rst_n_sync;
+    rst <= rst_next;
   end
 
 endmodule

@@ -34,6 +34,7 @@ module tif_top
 
   logic clk_top;
   logic ring_clk_top;
+  logic rst_next;
   logic rst;
   logic ring_rst;
   logic port_ready;
@@ -82,18 +83,21 @@ module tif_top
   tif_reset_sync u_reset_sync (
     .clk(clk_top),
     .rst_n(rst_n),
+    .rst_next(rst_next),
     .rst(rst)
   );
 
   tif_reset_sync u_ring_reset_sync (
     .clk(ring_clk_top),
     .rst_n(ring_rst_n),
+    .rst_next(),
     .rst(ring_rst)
   );
 
   // port handshakes
   tif_port_ready u_port_ready (
     .clk(clk_top),
+    .rst_next(rst_next),
     .rst(rst),
     .tile_ready(tile_ready),
     .same_tile_pair(same_tile_pair),
