@@ -7,7 +7,8 @@ SIGNOFF_TOP_JOBS ?= 6
 FLAT_TIMING_FINAL_JOBS ?= 2
 PYTHON ?= python3
 
-.PHONY: test test-steps model check-model signoff-function signoff-mutants signoff-early check-own check-placed-fault
+.PHONY: test test-steps model check-model signoff-function signoff-mutants signoff-early check-own check-placed-fault \
+  check-signoff-gate-fault
 
 include flow/flow.mk
 -include flow/tif_top/top.mk
@@ -20,7 +21,8 @@ include tests/cases/tile_bench.mk
 
 # the project's test command, run by CI, one step after another
 TEST_STEPS = check-model signoff-function signoff-mutants tif_tile-place check-placed-tif_tile check-placed-fault \
-  signoff-early check-floorplan check-floorplan-moved check-own check-tile-bench-fault
+  signoff-early check-floorplan check-floorplan-moved check-own check-tile-bench-fault \
+  check-signoff-gate-fault
 
 test: $(TEST_STEPS)
 
@@ -151,24 +153,32 @@ build-top:
 	diff <(tail -n +2 $(BUILD)/tif_top/power_sources.toml) <(tail -n +2 signoff/tif_top_bumps.toml) > /dev/null \
 	  || { echo "signoff/tif_top_bumps.toml differs from the grid's feed points; make signoff/tif_top_bumps.toml"; exit 1; }
 
+# A step passes only on signoff's exit status 0, the verdict named as the last line of its
+# log, no failed, open or erroring item, and a PASS line for each check named.
+signoff_verdict = status=$$?; tail -3 $(1); \
+  [ $$status -eq 0 ] || { echo "FAIL $@: signoff exit status $$status"; exit 1; }; \
+  tail -1 $(1) | grep -Eq '^$(2) ' || { echo "FAIL $@: $(1) does not end with $(2)"; exit 1; }; \
+  ! tail -1 $(1) | grep -Eq '; (failed|open):' || { echo "FAIL $@: $(1) lists failed or open checks"; exit 1; }; \
+  ! grep -E '^(FAIL|ERROR|OPEN) ' $(1) || { echo "FAIL $@: failed or open items in $(1)"; exit 1; }; \
+  for check in $(3); do \
+    grep -Eq "^PASS +$$check " $(1) || { echo "FAIL $@: no PASS line for $$check in $(1)"; exit 1; }; \
+  done
+
 signoff-tile:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/tif_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tif_tile \
-	  > $(BUILD)/signoff/tif_tile.log 2>&1; tail -3 $(BUILD)/signoff/tif_tile.log
-	tail -1 $(BUILD)/signoff/tif_tile.log | grep -q '^SIGNOFF PASS'
+	  > $(BUILD)/signoff/tif_tile.log 2>&1; $(call signoff_verdict,$(BUILD)/signoff/tif_tile.log,SIGNOFF PASS)
 
 signoff-tile-shift:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/tif_tile.toml --only power,ir $(TILE_SHIFT_POWER) -j $(SIGNOFF_TILE_JOBS) \
 	  --out $(BUILD)/signoff/tif_tile_shift > $(BUILD)/signoff/tif_tile_shift.log 2>&1; \
-	  tail -3 $(BUILD)/signoff/tif_tile_shift.log
-	! grep -E '^(FAIL|ERROR|OPEN) |SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_tile_shift.log
+	  $(call signoff_verdict,$(BUILD)/signoff/tif_tile_shift.log,SIGNOFF PARTIAL,power ir)
 
 signoff-top:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/tif_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tif_top \
-	  > $(BUILD)/signoff/tif_top.log 2>&1; tail -3 $(BUILD)/signoff/tif_top.log
-	tail -1 $(BUILD)/signoff/tif_top.log | grep -q '^SIGNOFF PASS'
+	  > $(BUILD)/signoff/tif_top.log 2>&1; $(call signoff_verdict,$(BUILD)/signoff/tif_top.log,SIGNOFF PASS)
 
 # Each tile adds the power of its own shift run, which the generated signoff/tif_top_shift.toml
 # carries.
@@ -179,8 +189,27 @@ signoff-top-shift: signoff/tif_top_shift.toml
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/tif_top.toml --only power,ir -D power_mode=shift -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/tif_top_shift > $(BUILD)/signoff/tif_top_shift.log 2>&1; \
-	  tail -3 $(BUILD)/signoff/tif_top_shift.log
-	! grep -E '^(FAIL|ERROR|OPEN) |SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/tif_top_shift.log
+	  $(call signoff_verdict,$(BUILD)/signoff/tif_top_shift.log,SIGNOFF PARTIAL,power ir)
+
+# The shift steps on a signoff that gives no verdict, once failing and once exiting 0 with
+# an empty log, in a build folder of their own. Each must fail and say why.
+SIGNOFF_GATE_FAULT_OUT := $(BUILD)/own_checks/signoff_gate
+
+check-signoff-gate-fault:
+	@rm -rf $(SIGNOFF_GATE_FAULT_OUT)
+	@mkdir -p $(SIGNOFF_GATE_FAULT_OUT)
+	@for step in signoff-tile-shift signoff-top-shift; do \
+	  for command in false true; do \
+	    log=$(SIGNOFF_GATE_FAULT_OUT)/$$step.$$command.log; \
+	    if $(MAKE) --no-print-directory -o signoff/tif_top_shift.toml $$step SIGNOFF=$$command \
+	      BUILD=$(SIGNOFF_GATE_FAULT_OUT)/build > $$log 2>&1; then \
+	      echo "FAIL check-signoff-gate-fault: $$step passed with SIGNOFF=$$command"; exit 1; \
+	    fi; \
+	    grep -E "^FAIL $$step: (signoff exit status [1-9]|.* does not end with SIGNOFF PARTIAL)" $$log \
+	      || { echo "FAIL check-signoff-gate-fault: $$step failed without naming the verdict"; exit 1; }; \
+	  done; \
+	done
+	@echo "PASS check-signoff-gate-fault: both shift steps fail on a run without a verdict"
 
 # floorplan, SLVT, layer, pin-side and chain targets on the final databases, the tile first
 # because the top's chain balance reads the tile's chain lengths
