@@ -17,6 +17,7 @@ include mk/flat_timing.mk
 include tests/cases/floorplan.mk
 include mk/handoff.mk
 include mk/pictures.mk
+include mk/mode_settle.mk
 include tests/cases/tile_bench.mk
 
 # the project's test command, run by CI, one step after another
@@ -93,7 +94,7 @@ TILE_SHIFT_POWER = -D power_mode=shift -D power_run=test=shift -D power_from=shi
 FINAL_NETLISTS = NETLIST=$(BUILD)/tif_top/11_eco.v TILE_NETLIST=$(BUILD)/tif_tile/11_eco.v
 SIGNOFF_STEPS = build-tile build-top signoff-tile signoff-tile-shift signoff-top signoff-top-shift \
   check-layout-tif_tile check-layout-tif_top check-flat-timing-final check-four-state-final \
-  check-scan-shift-final
+  check-scan-shift-final check-mode-settle-final
 SIGNOFF_STEP_DIR = $(BUILD)/signoff/steps
 
 .PHONY: signoff signoff-build signoff-steps build-tile build-top $(SIGNOFF_STEPS:%=step-%) \
@@ -141,6 +142,8 @@ step-check-four-state-final: step-build-top
 	$(call signoff_step,check-four-state-final)
 step-check-scan-shift-final: step-build-top step-check-four-state-final
 	$(call signoff_step,check-scan-shift-final)
+step-check-mode-settle-final: step-build-top step-check-scan-shift-final
+	$(call signoff_step,check-mode-settle-final)
 
 signoff-build: build-tile build-top
 

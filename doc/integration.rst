@@ -445,17 +445,48 @@ held by case analysis in its SDC. The top's SDC holds the stopped clocks at 0, b
 tiles' clock pins directly and the tiles' views cannot show the tiles' own clock muxes.
 
 The clock muxes are plain and-or cells with no glitch protection, so ``test_mode`` may change only while
-``clk``, ``ring_clk`` and all four scan clocks are low. ``scan_en`` changes with it. To enter shift mode:
+``clk``, ``ring_clk`` and all four scan clocks are low. ``scan_en`` changes with it. Both reach their
+pins through buffer trees, and a clock that starts before ``test_mode`` has reached a tile's muxes gives a
+cut first pulse there, on which the tile's clk and ring muxes can disagree. The procedures therefore wait
+5 ns after the two inputs change, which is the largest delay at SS plus a margin of at least 2.5 ns that
+also covers the pins' setup times (at most 65 ps). The delays are measured on the final layout by
+``make check-mode-settle-final``, part of ``make signoff``, from the top's pins with a ``BUFx4_ASAP7_75t_L``
+driver and the 5% late derate.
+
+.. list-table:: Largest delay at SS (release 1.0.2)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Pins
+     - Largest delay
+   * - ``test_mode``
+     - clock-mux selects
+     - 36
+     - 664.5 ps (``u_tile_7``)
+   * - ``test_mode``
+     - clock-gate test enables
+     - 208
+     - 666.0 ps (``u_tile_7``)
+   * - ``scan_en``
+     - scan-flop scan enables
+     - 27,229
+     - 1,684.2 ps (``u_tile_6``)
+
+Within the tile alone, from its own pins, the largest delays are 143.0 ps (clock-mux select),
+144.5 ps (clock-gate test enable) and 938.6 ps (scan enable). To enter shift mode:
 
 1. Stop ``clk`` and ``ring_clk`` low.
 2. Set ``test_mode`` and ``scan_en`` to 1.
-3. Run ``scan_clk0`` to ``scan_clk3``.
+3. Wait 5 ns.
+4. Run ``scan_clk0`` to ``scan_clk3``.
 
 To return to functional mode:
 
 1. Stop the scan clocks low.
 2. Set ``test_mode`` and ``scan_en`` to 0.
-3. Run ``clk`` and ``ring_clk``, and apply both resets at their minimum lengths before any transfer.
+3. Wait 5 ns.
+4. Run ``clk`` and ``ring_clk``, and apply both resets at their minimum lengths before any transfer.
 
 Scan phases
 ~~~~~~~~~~~
@@ -832,8 +863,8 @@ Not checked
   (``check-scan-shift``).
 - The ports are timed against their budgets with a ``BUFx4_ASAP7_75t_L`` driver and 5 fF loads, not
   against the chip's drivers, wires or clock jitter.
-- No timing run covers a mode change, because ``test_mode`` and ``scan_en`` are held by case analysis in
-  each mode.
+- A mode change is timed only as the delay of ``test_mode`` and ``scan_en`` to their pins at SS (Modes),
+  because every sign-off mode holds both by case analysis. No path through a change of either is timed.
 - Only static IR drop is analysed, with the bump feed points as ideal sources. Bump, package and chip
   grid resistance, current density and dynamic drop are not, so the step in supply current that the four
   scan phases are staggered to limit has not been measured.

@@ -47,7 +47,9 @@ Clocks and modes
 
 The clocks of the other mode are stopped and held low: ``scan_clk0`` to ``scan_clk3`` in functional
 mode, ``clk`` and ``ring_clk`` in shift mode. The clock muxes are plain and-or cells with no glitch
-protection, so ``test_mode`` may change only while the clocks on both sides of each mux are low.
+protection, so ``test_mode`` may change only while the clocks on both sides of each mux are low. A mode
+change stops the running clocks low, sets ``test_mode`` and ``scan_en``, and starts the other mode's clocks
+no earlier than 5 ns after both inputs have changed.
 
 .. list-table::
    :header-rows: 1
