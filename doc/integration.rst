@@ -265,29 +265,29 @@ the power of its own run.
      - 5.65 mW
    * - top, power virus
      - 1.6%
-     - 1.10% (7.68 mV)
-     - 0.95% (6.66 mV)
+     - 1.22% (8.52 mV)
+     - 1.03% (7.22 mV)
      - 42.1 mW
    * - top, shift
      - 1.6%
      - 0.822% (5.76 mV)
-     - 0.445% (3.11 mV)
+     - 0.490% (3.43 mV)
      - 48.8 mW
 
 The drops are those that ``signoff`` reports, in percent of its 0.7 V supply and in mV, for both
-levels in the release run of release 1.0.1 (run record Release run). The top's power includes its eight tiles.
+levels in the release run of release 1.0.2 (run record Release run). The top's power includes its eight tiles.
 
 The two workloads load the top differently, so its maps differ. Under the power virus the top's own
 logic draws about 8.0 mW (42.1 mW less eight tiles at 4.26 mW), and the worst drop of both rails lies
-at the spine's west end, among the spine registers and their repeaters (VDD at 39.47, 79.38 um). In
+at the spine's west end, among the spine registers and their repeaters (VDD at 33.45, 79.38 um). In
 shift the top's own logic draws about 3.6 mW (48.8 mW less eight tiles at 5.65 mW) and each tile draws
 more than under the virus, so the worst VDD drop moves to ``u_tile_7`` (368.98, 114.04 um), while the
-worst VSS drop stays in the spine (59.94, 78.03 um). The last bump column is at x = 375 um and the die
+worst VSS drop stays in the spine (55.35, 78.57 um). The last bump column is at x = 375 um and the die
 ends 41 um east of it, so tiles 6 and 7 are fed from one side. Inside the tile the virus drop lies along
 the spine edge, at the request register's clock buffers (27.16, 63.45 um), and the shift drop lies in
 the middle of the entry array (49.46, 32.13 um).
 
-The maps below are those of ``make handoff`` on the databases of release 1.0.1 (``scripts/handoff_ir.py``),
+The maps below are those of ``make handoff`` on the databases of release 1.0.2 (``scripts/handoff_ir.py``),
 each coloured from 0 to the level's share and red beyond it, with the worst node marked.
 
 .. figure:: ../runs/ir/tif_top_VDD.png
@@ -363,11 +363,11 @@ registers on the tiles' paths, 80 ps for the others, 18 ps for a tile pin plus t
 delay), and delay buffers go ahead of the highest clock inputs whose registers are below their floors.
 The nets that lose a load to a buffer are routed again, and the balance is read again on their
 extracted wires and struck again in whole buffers until no buffer is added (reports
-``build/tif_top/reports/11_clock_balance.txt`` and ``11_clock_balance_N.txt``). In release 1.0.1 the tree stage split 29
-leaves with 66 buffers, the routed ECO's first reading added 96 delay buffers for clk and 1 for ring_clk
-and its second none, and flat timing puts every register at the tile pins within 40.1, 32.2 and 27.5 ps
-of their mean at SS, TT and FF, against 44.4 ps. The sign-off's port skew over the registers at the
-top's own ports is 28.4, 18.4 and 12.7 ps, and the clock-pin slew 32.7 ps at TT.
+``build/tif_top/reports/11_clock_balance.txt`` and ``11_clock_balance_N.txt``). In release 1.0.2 the
+tree stage split 29 leaves with 65 buffers, the routed ECO's first reading added 97 delay buffers for clk
+and 1 for ring_clk and its second none, and flat timing puts every register at the tile pins within
+37.0, 28.0 and 22.9 ps of their mean at SS, TT and FF, against 44.4 ps. The sign-off's port skew over
+the registers at the top's own ports is 28.7, 19.6 and 14.0 ps, and the clock-pin slew 21.9 ps at TT.
 
 The insertion delay of every clock pin at each corner is in the Liberty views (``min_clock_tree_path``
 and ``max_clock_tree_path``). The top's own views, written by ``make handoff``, carry its ``clk``
@@ -625,10 +625,10 @@ budget.
 
 Each budget counts from the register nearest the mean clock arrival of the design that is timed. For
 the top alone, as its sign-off, its hand-off SDC and its views time it, that is the mean over the top's
-own registers. Flat timing of both levels takes the mean over the tiles' registers too, and its reference lay
-54.4 ps later at SS in the release run of commit 4d85001 and 14.4 ps later in release 1.0.1. The routed
-ECO therefore finds that lead on its own netlist in a flat session at SS
-(``flow/tif_top/flat_reference.tcl``) and leaves every invalidation and fill input path the lead and
+own registers. Flat timing of both levels takes the mean over the tiles' registers too, and its reference
+lay 54.4 ps later at SS in the release run of commit 4d85001, 14.4 ps later in release 1.0.1 and 16.6 ps
+earlier in release 1.0.2. The routed ECO therefore finds that lead on its own netlist in a flat session at
+SS (``flow/tif_top/flat_reference.tcl``) and leaves every invalidation and fill input path the lead and
 10 ps more of setup slack against the top's own reference, so that the budgets hold in both readings
 (run record Port paths of the routed top).
 
@@ -796,17 +796,17 @@ than flat timing on any group (``VIEW_AGREEMENT_LIMIT_PS``), or more than 20 ps 
 functional mode (``VIEW_AGREEMENT_PESSIMISM_PS``). ``check-view-agreement-optimistic`` writes a tile view
 with every setup value 10 ps smaller and must fail on a tile's pins.
 
-On the databases of release 1.0.1 the check passes all 24 verdicts (``make handoff``, run record Liberty
-views against the release 1.0 layout, Every corner on the release 1.0.1 layout), and the case with 10 ps
-less setup fails on ``u_tile_4``'s ``ring_rst`` at +9.2 ps. The table gives the largest difference in ps
-over the compared groups, positive where the view reads more slack than flat timing. The largest is the
-tile's +4.8 ps in hold at SS on ``u_tile_6``'s ``req`` pins. The tile's views keep the SDC's driving cell
-on their data inputs, which cost the top's views up to 7.1 ps; a tile view written by hand without it (SS,
-early, compared in functional hold only) read +2.8 ps there and at most +3.3 ps (``rst`` into
-``u_tile_6``). The hand-off keeps the tile's views as the top was built on them, since writing them
-otherwise means building the top again. With one view a corner, hold at SS read up to 26.7 ps too
-much slack and setup at FF up to 20.7 ps, and on the views of release 1.0 the check of setup at SS and
-hold at FF alone failed all eight verdicts.
+On the databases of release 1.0.2 the check passes all 24 verdicts (``make handoff``, run record Release
+run), and the case with 10 ps less setup fails on ``u_tile_3``'s ``ring_out`` at +9.5 ps. The table gives
+the largest difference in ps over the compared groups, positive where the view reads more slack than
+flat timing. The largest is the tile's +4.6 ps in hold at SS on ``u_tile_6``'s ``rst`` pin. The tile's
+views keep the SDC's driving cell on their data inputs, which cost the top's views up to 7.1 ps on the
+release 1.0.1 layout; there a tile view written by hand without it (SS, early, compared in functional
+hold only) read +2.8 ps where the hand-off's read +4.8 ps (run record Liberty views against the release
+1.0 layout). The hand-off keeps the tile's views as the top was built on them, since writing them
+otherwise means building the top again. With one view a corner, hold at SS read up to 26.7 ps too much
+slack and setup at FF up to 20.7 ps on the release 1.0.1 layout, and on the views of release 1.0 the
+check of setup at SS and hold at FF alone failed all eight verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -821,38 +821,38 @@ hold at FF alone failed all eight verdicts.
      - Hold FF
    * - tile
      - functional
-     - +1.0
-     - +1.8
-     - +1.8
-     - +4.8
-     - +3.1
-     - +2.7
+     - +1.7
+     - +1.9
+     - +2.5
+     - +4.6
+     - +3.0
+     - +2.3
    * - tile
      - shift
-     - +0.8
+     - +1.2
+     - +0.6
      - +0.5
-     - +0.5
-     - +2.4
-     - +1.8
-     - +1.3
+     - +3.1
+     - +1.4
+     - +1.0
    * - top
      - functional
-     - +0.5
+     - +0.4
      - +0.7
-     - +0.1
+     - +0.7
      - +0.0
-     - +0.2
+     - +0.1
      - +0.1
    * - top
      - shift
-     - +1.7
-     - +1.0
-     - +0.8
-     - +1.0
+     - +2.1
+     - +1.4
+     - +1.1
+     - +1.8
      - +0.5
      - +0.3
 
-The largest pessimism on a clk group in functional mode is 2.9 ps (the tile's ``req`` into ``u_tile_7``,
+The largest pessimism on a clk group in functional mode is 2.7 ps (the tile's ``req`` into ``u_tile_6``,
 setup at SS).
 
 Not checked

@@ -1,6 +1,170 @@
 Release run
 ===========
 
+Release 1.0.2
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command on a fresh clone of commit 0fbc97f, with an
+empty build folder and the locked limits beside the checkout, from 09:14 UTC. It rebuilt both levels
+from RTL and ended ``total 8186 s, 0 steps failed`` at 11:31. A trial build of commit b94417f (the same
+design and build flow, without the mode settle check) had its top's sign-off, flat timing and hand-off
+running beside the first 90 minutes of it, which slowed the tile's build.
+
+.. list-table:: Steps, clean run of commit 0fbc97f
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+     - Ended (UTC)
+   * - ``build-tile``
+     - pass
+     - 2,929 s
+     - 10:03
+   * - ``check-layout-tif_tile``
+     - pass
+     - 10 s
+     - 10:03
+   * - ``signoff-tile``
+     - pass
+     - 994 s
+     - 10:19
+   * - ``signoff-tile-shift``
+     - pass
+     - 336 s
+     - 10:25
+   * - ``build-top``
+     - pass
+     - 3,233 s
+     - 10:57
+   * - ``check-layout-tif_top``
+     - pass
+     - 6 s
+     - 10:57
+   * - ``check-four-state-final``
+     - pass
+     - 75 s
+     - 10:58
+   * - ``check-scan-shift-final``
+     - pass
+     - 285 s
+     - 11:03
+   * - ``check-mode-settle-final``
+     - pass
+     - 181 s
+     - 11:06
+   * - ``signoff-top``
+     - pass
+     - 1,734 s
+     - 11:26
+   * - ``signoff-top-shift``
+     - pass
+     - 151 s
+     - 11:28
+   * - ``check-flat-timing-final``
+     - pass
+     - 2,024 s
+     - 11:31
+
+The release changes the top's RTL once (``inv_ready`` and ``fill_ready`` clear from the reset
+synchronizer's second flop), so the tile is built from the same RTL and flow as in release 1.0.1 and its
+sign-off figures are those of that release. Its final netlist and that of the trial build are byte for
+byte the same, and so are the top's final netlists of the two builds, so the own checks of the trial
+build (flat timing, mode settle, the hand-off's view check) gave the same figures as this run.
+
+Tile
+~~~~
+
+SIGNOFF PASS, 27 checks: setup +16.7 ps at SS, hold +5.1 ps, 4.26 mW and IR 0.273% at the power virus,
+0.125% (5.65 mW) in shift, 57.0% of its core routed, 5,904.9 um2, coverage 100% of lines and branches,
+mutants 30 of 30 and 19 of 20 with the bench's eleven runs. The shift step now passes on signoff's own
+verdict::
+
+   SIGNOFF PARTIAL tif_tile (not signed off): 2 passed; not run: lock, design, bench, ...
+
+``signoff run signoff/tif_tile.toml --release`` on the same database, beside the top's sign-off and
+``make handoff`` (1,102 s): SIGNOFF PASS, 28 checks.
+
+Top
+~~~
+
+SIGNOFF PASS, 29 checks, goals included. The new reset path moved the placement, and before the routed
+port-path step 95 of the 1,432 paths into the tile pins were short of their 10 ps target, the fill hops
+into tiles 2, 5, 6 and 7 by up to 64.6 ps (``u_tile_7/fill_data[3]``), and ``port_ready_reg`` by
+36.1 ps. The step put 561 cells on SLVT along 98 of these paths, where release 1.0.1 needed 51, and
+removed 2 hold buffers. The flat reference register trailed the top's own by 16.6 ps, so the step asked
+-6.6 ps of the input paths.
+
+.. list-table:: What moved, top at SS
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.0.2
+   * - worst setup (sign-off)
+     - +4.6 ps
+     - +11.8 ps
+   * - hold (sign-off, FF)
+     - +19.9 ps
+     - +19.6 ps
+   * - port skew (sign-off) at SS, TT, FF
+     - 28.4, 18.4, 12.7 ps
+     - 28.7, 19.6, 14.0 ps
+   * - balance across the tile pins (flat) at SS, TT, FF
+     - 40.1, 32.2, 27.5 ps
+     - 37.0, 28.0, 22.9 ps
+   * - worst port path (flat, SS)
+     - +0.1 ps (``fill_data[68]``)
+     - +6.0 ps (``fill_data[5]``)
+   * - clock-pin slew at TT
+     - 32.7 ps
+     - 21.9 ps
+   * - IR at the power virus, in shift
+     - 1.10%, 0.822%
+     - 1.22%, 0.822%
+   * - cells, SLVT
+     - 9,479, 51
+     - 9,496, 561
+
+Power is 42.1 mW at the power virus and 48.8 mW in shift. Coverage 100% of lines and branches, mutants
+28 of 30 and 18 of 20, the survivors those listed in the README.
+``signoff run signoff/tif_top.toml --release`` on the same database, beside ``make handoff`` (2,536 s):
+SIGNOFF PASS, 30 checks.
+
+Own checks
+~~~~~~~~~~
+
+The layout checks of both levels (top SLVT share 5.9%), the four-state simulations and the scan shift
+through all 99 chains pass on the final netlists. Flat timing passes every item at every corner of both
+modes::
+
+   PASS port_paths func SS: setup WNS 6.0 ps at fill_data[5] (0 of 559 paths violated, 554 of 560 ports); hold WNS 70.2 ps at fill_data[70] (0 of 557 paths violated, 552 of 560 ports)
+   PASS port_skew func SS: clk 1939 registers mean 637.5 ps max 674.6 ps, worst u_return_spine.return_hits[62]_reg 37.0 ps of 44.4 (0 outside)
+   PASS flat_timing func FF: setup WNS 226.8 ps TNS 0.0 ps (0 endpoints, 0 on port paths), hold WNS 5.1 ps TNS 0.0 ps (0 endpoints, 0 on port paths)
+
+The mode settle check reads both levels at SS and its failing case fails::
+
+   scan_en    scan-flop scan enable    27229  1684.2  u_tile_6/g_group[3].u_compare.distribution_request[8]_reg/SE
+   PASS mode_settle tif_top SS: largest delay 1684.2 ps (scan_en to u_tile_6/...), with the 2500 ps margin 4184.2 ps against the 5000 ps wait
+   PASS mode_settle fault: the tile fails against a wait of 1 ps
+
+The largest delays are 143.0 ps (clock-mux select), 144.5 ps (clock-gate test enable) and 938.6 ps
+(scan enable) in the tile alone, and 664.5 ps, 666.0 ps and 1,684.2 ps from the top's pins to the far
+tiles. ``signoff/pending`` is empty.
+
+``make handoff`` on the databases of this run, from an empty hand-off folder, took 1,818 s and passed:
+every file written (224 s), the IR maps, ``check-handoff-sdc`` (324 s, every hand-off SDC read back alone
+within 0.001 ps of the sign-off's port slacks), ``check-view-agreement`` with all 24 verdicts, every tile
+view within +4.6 ps of flat timing and every top view within +2.1 ps (1,253 s), and its failing case::
+
+   PASS view agreement: 0 of 24 verdicts fail, limits +5.0 ps and -20.0 ps on clk paths
+   PASS check-view-agreement-optimistic: the view with 10 ps less setup fails on +9.5 ps (u_tile_3 ring_out)
+
+The largest difference is the tile's +4.6 ps in hold at SS into ``u_tile_6``'s ``rst`` pin. ``make
+pictures`` drew the pictures in ``runs/`` and the hand-off the IR maps in ``runs/ir/`` from this run's
+databases. The tile's pictures and IR maps are byte for byte those of release 1.0.1, and the top's are
+new.
+
 Release 1.0.1
 -------------
 

@@ -477,3 +477,33 @@ hold, in ps, from the flow's own reports unless the row says signoff. Area is th
      - 
      - 
      - Liberty views against the release 1.0 layout
+   * - trial build of commit b94417f, flow reports and signoff at the top (timing passes; power not judged without the tile's run)
+     - top
+     - 11_eco
+     - +11.8
+     - 0
+     - +19.6
+     - 0
+     - 0
+     - 1,212.7
+     - Release run
+   * - release 1.0.2, make signoff from a clean clone of 0fbc97f (tile SIGNOFF PASS)
+     - tile
+     - 11_eco
+     - +16.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,151.5
+     - Release run
+   * - release 1.0.2, make signoff from a clean clone of 0fbc97f (SIGNOFF PASS at both levels, every own check passes)
+     - top
+     - 11_eco
+     - +11.8
+     - 0
+     - +19.6
+     - 0
+     - 0
+     - 1,212.7
+     - Release run

@@ -28,17 +28,17 @@ tif_top,bench_shift_end_ns,2138
 tif_top,bench_shift_start_ns,1638
 tif_top,bench_window_end_ns,2927
 tif_top,bench_window_start_ns,263
-tif_top,cell_area_um2,1226.4
+tif_top,cell_area_um2,1212.74
 tif_top,core_area_um2,58818
 tif_top,die_area_um2,62424
 tif_top,excepted_endpoints,208
 tif_top,exceptions,14
-tif_top,hold_slack_ns,0.019901
+tif_top,hold_slack_ns,0.019573
 tif_top,max_delays_ns,0.888889
 tif_top,multicycles,3
 tif_top,period_ns,0.888889
-tif_top,power_mw,42.0568
-tif_top,setup_slack_ns,0.004624
-tif_top,synth_cells,2967
+tif_top,power_mw,42.0616
+tif_top,setup_slack_ns,0.011755
+tif_top,synth_cells,2963
 tif_top,timed_endpoints,6616
-tif_top,wire_length_um,221517
+tif_top,wire_length_um,223765

@@ -10,58 +10,59 @@ SystemVerilog to GDS with the project's own Yosys and OpenROAD Tcl flow driven b
 
 ![routed top level, eight tiles around the spine](runs/tif_top_routed.png)
 
-Release 1.0.1 is the commit that carries this README. Its design, constraints and build flow are those
-of commit cb17d2c. Commit 723ce36 changed only the hand-off: an early and a late view a corner, the
-top's views written without driving cells and the view check at every corner; the flow's view script
-gained a setting for the second views, which the build does not set. The other commits after cb17d2c add
-run records, documents, pictures and the recorded sign-off figures. `make signoff` ran as one command
-from a clean clone of commit 0eabdaa, which has that design and build flow, with an empty build folder
-and the locked limits compared, and ended with no step failed in 6,930 s. It rebuilt both levels from
-RTL; `signoff` gives SIGNOFF PASS at both levels, die-area goals included, in both modes, and every own
-check passes: the layout checks, the scan shift and four-state simulations on the final netlists, and
-flat timing of the whole design at SS, TT and FF in both modes. `signoff run --release` passes at both
-levels, `make handoff` of commit 723ce36 on those databases passes with the view check, and
-`signoff/pending` is empty. An earlier clean run of commit 22d50d7 failed the top's setup at SS by
-21.8 ps, which commit cb17d2c fixed (run record Release run).
+Release 1.0.2 is the commit that carries this README. Its design, constraints and build flow are those
+of commit 0fbc97f, which changed the RTL once after freeze (ready is low from the first edge at which the
+top's logic is held in reset), made every sign-off step of `make signoff` require `signoff`'s own verdict
+and added the delay of `test_mode` and `scan_en` to their pins, with a 5 ns wait in the mode procedures.
+`make signoff` ran as one command from a clean clone of commit 0fbc97f, with an empty build folder and
+the locked limits compared, and ended with none of its twelve steps failed in 8,186 s. It rebuilt both
+levels from RTL; `signoff` gives SIGNOFF PASS at both levels, die-area goals included, in both modes, and
+every own check passes: the layout checks, the scan shift and four-state simulations on the final
+netlists, flat timing of the whole design at SS, TT and FF in both modes, and the mode settle delays.
+`signoff run --release` passes at both levels, `make handoff` on those databases passes with the view
+check, and `signoff/pending` is empty.
 
 ## Targets and results
 
-All figures come from the clean `make signoff` of release 1.0.1 (commit 0eabdaa, run record Release
+All figures come from the clean `make signoff` of release 1.0.2 (commit 0fbc97f, run record Release
 run). Flat timing reads both levels' netlists and SPEF together.
 
 | target | required | tile | top |
 |---|---|---|---|
-| clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +16.7 ps | +4.6 ps (`fill_data[68]` into `lane_hold`); flat +0.1 ps on the same port path, between registers passes |
-| hold, both modes, SS, TT and FF | 10 ps uncertainty | +5.1 ps (FF) | +19.9 ps (FF); flat +5.1 ps (FF), port paths pass |
+| clk at SS, setup | 888.889 ps, 25 ps uncertainty, 5% OCV | +16.7 ps | +11.8 ps; flat +6.0 ps (`fill_data[5]`, a port path), between registers passes |
+| hold, both modes, SS, TT and FF | 10 ps uncertainty | +5.1 ps (FF) | +19.6 ps (FF); flat +5.1 ps (FF), port paths pass |
 | ring_clk; scan_clk in four phases | 4 ns; 5 ns | met | met |
 | port budgets | 400 / 355 / 445 ps, ring 1.8 ns, scan 2.5 ns | sdc check passes | sdc check passes; flat port paths pass in both modes at SS, TT and FF |
 | slew, capacitance, fanout | Liberty limits | met | met |
-| clock-pin slew at TT | 60 ps | 51.5 ps | 32.7 ps |
-| balance across the tile pins | 5% of the period (44.4 ps) | | `signoff` port skew 28.4 ps (SS), 18.4 ps (TT), 12.7 ps (FF); flat: worst +40.1 ps (SS), +32.2 ps (TT), +27.5 ps (FF) |
+| clock-pin slew at TT | 60 ps | 51.5 ps | 21.9 ps |
+| balance across the tile pins | 5% of the period (44.4 ps) | | `signoff` port skew 28.7 ps (SS), 19.6 ps (TT), 14.0 ps (FF); flat: worst 37.0 ps (SS), 28.0 ps (TT), 22.9 ps (FF) |
 | latency, request to core set | at most 10 cycles | 9 cycles | 9 cycles |
 | throughput | 1 invalidation and 2 fills a cycle | 1000 and 2000 per 1000 cycles | same |
 | compare of one entry | within 2 cycles | 2 cycles (cycles 4 and 5) | |
-| SLVT share | at most 25% | 108 of 25,357 cells (0.4%) | 51 of 9,479 cells (0.5%) |
+| SLVT share | at most 25% | 108 of 25,357 cells (0.4%) | 561 of 9,496 cells (5.9%) |
 | utilization | 58% routed | 57.0% (3,176 of 5,571 um2) | |
 | die area | tile 5,950 um2, top 64,000 um2 | 5,904.9 um2 (90 x 65.61 um) | 62,424 um2 (416.16 x 150 um) |
 | channels between tiles | at most 12 um | | 10.008 um columns, 11.88 um spine |
 | pins | wide interfaces on the spine edge and the west edge | all 211 on the spine edge, in order | all 562 on the west edge, in order |
 | layers | tile M1 to M5, M6 grid; top to M7, M8 and M9 power | met | met |
-| static IR drop, power virus | 0.8% tile, 1.6% top (3% in all at 1.25 times) | 0.273% (4.26 mW) | 1.10% (42.1 mW with the tiles) |
+| static IR drop, power virus | 0.8% tile, 1.6% top (3% in all at 1.25 times) | 0.273% (4.26 mW) | 1.22% (42.1 mW with the tiles) |
 | static IR drop, shift | same | 0.125% (5.65 mW) | 0.822% (48.8 mW with the tiles) |
 | scan chains | at most 400 flops, within 5% | 12 chains of 274 to 275 | 3 chains of 284 to 285; 274 to 285 over both (3.9%) |
-| cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,357 placed | 2,967 synthesized, 9,479 placed |
+| `test_mode` and `scan_en` to their pins at SS | within the mode procedures' 5 ns wait less 2.5 ns (the project's own check) | 144.5 ps (`test_mode`), 938.6 ps (`scan_en`) | 666.0 ps (`test_mode`), 1,684.2 ps (`scan_en`), both through the tiles |
+| cells | ceilings 50,000 tile, 30,000 top | 22,355 synthesized, 25,357 placed | 2,963 synthesized, 9,496 placed |
 | DRC, LVS | no class beyond a stock block's | pass, pass | pass, pass |
-| Liberty views against flat timing | at most 5 ps optimistic (the project's own check) | within +4.8 ps, setup and hold at SS, TT and FF in both modes | within +1.7 ps, the same |
+| Liberty views against flat timing | at most 5 ps optimistic (the project's own check) | within +4.6 ps, setup and hold at SS, TT and FF in both modes | within +2.1 ps, the same |
 | scan shift and four-state, final netlists | every chain; no control output unknown | pass (12 chains), pass | pass (99 chains), pass |
 | bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 30/30 and 19/20 with the tile's own bench (11 runs) | pass, 100%, 28/30 and 18/20 |
 
 
 ## RTL freeze
 
-The RTL is frozen at commit 0ec8102, the last change to `rtl/`, and every run here is of that RTL. After
-freeze an RTL change needs a reason from a report, a review or a failing test, and names it in its
-commit. None has been made. Coverage (90% of lines and branches) is part of CI from freeze on.
+The RTL was frozen at commit 0ec8102. After freeze an RTL change needs a reason from a report, a review
+or a failing test, and names it in its commit. One has been made: commit d0e70d3 clears the register
+behind `inv_ready` and `fill_ready` one edge earlier, so that ready is low at the first edge at which the
+top's intake and fill router are held in reset (the top bench's `test=reset_load` failed without it).
+Coverage (90% of lines and branches) is part of CI from freeze on.
 
 ## Building and testing
 
@@ -72,7 +73,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's directed cases, `signoff run --only lock,design,bench,coverage` on both
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
-and its failing case, the four-state reset simulations and the tile bench's failing case. A clean clone
+and its failing case, the four-state reset simulations, the tile bench's failing case and the failing
+case of the sign-off steps' verdict rule (`check-signoff-gate-fault`). A clean clone
 passed all eleven steps in 839 s at commit 06249cb (and in 853 s at commit 2e7add9 and 881 s at commit
 40ff88b), with an empty HOME and no other environment variable than the path.
 
@@ -81,19 +83,21 @@ passed all eleven steps in 839 s at commit 06249cb (and in 853 s at commit 2e7ad
 | `make tif_tile-place` | tile through synthesis, floorplan, power grid, scan, placement (build/tif_tile) |
 | `make tif_tile-eco tif_tile-views` | tile through clock tree, routing, fill, the two ECO stages and GDS, then its LEF and Liberty views |
 | `make tif_top-eco TILE_VIEWS=build/tif_tile/views TILE_GDS=build/tif_tile/11_eco.gds` | top on the routed tile, through the same stages |
-| `make signoff` | both levels from RTL to GDS, `signoff` at both levels with the power virus and the shift workload, and the own checks on the final databases, side by side where they can be |
+| `make signoff` | both levels from RTL to GDS, `signoff` at both levels with the power virus and the shift workload, and the own checks on the final databases, side by side where they can be; each `signoff` step passes only on exit status 0 and its verdict line (SIGNOFF PASS, or SIGNOFF PARTIAL for the shift runs) with no failed or open item |
+| `make check-mode-settle-final` | the largest delay at SS from `test_mode` and `scan_en` to every clock-mux select, clock-gate test enable and scan enable of both final levels, against the mode procedures' 5 ns wait less 2.5 ns, and the same on the tile against a 1 ps wait, which must fail |
 | `make check-flat-timing` | flat timing across the hierarchy: registers, port paths and the balance across the tile pins (with `check-flat-timing-fault`) |
 | `make handoff` | hand-off views of both levels in build/handoff, with an early and a late Liberty view a corner, and `check-handoff-sdc`, then `check-view-agreement` (each view against flat timing, setup and hold at SS, TT and FF) and its failing case on a view with 10 ps less setup |
 | `make pictures` | placed and routed pictures of both levels from the final databases, and one of the top's west end, in build/pictures |
 | `make model` | the Murphi protocol models (outside CI, 538 s at commit 0cc4185) |
 
-In the clean run of release 1.0.1 (commit 0eabdaa, from 20:50 to 22:45 UTC, 6,930 s) the tile took
-2,553 s to GDS and views and the top 2,873 s after it, with `signoff-tile` (864 s) and
-`signoff-tile-shift` (317 s) beside the top's build. Then `signoff-top` took 1,369 s,
-`signoff-top-shift` 109 s, flat timing 1,504 s (six sessions, two at a time), the four-state and scan
-shift simulations 57 s and 301 s and the layout checks 5 s each. A whole clean run therefore takes about
-1 h 55 min. `make handoff` of commit 723ce36 then took 1,148 s, of which the view check (24 verdicts)
-803 s.
+In the clean run of release 1.0.2 (commit 0fbc97f, from 09:14 to 11:31 UTC, 8,186 s) the tile took
+2,929 s to GDS and views and the top 3,233 s after it, with `signoff-tile` (994 s) and
+`signoff-tile-shift` (336 s) beside the top's build. Then `signoff-top` took 1,734 s,
+`signoff-top-shift` 151 s, flat timing 2,024 s (six sessions, two at a time), the four-state and scan
+shift simulations 75 s and 285 s, the mode settle check 181 s and the layout checks 10 s and 6 s. The
+sign-off, flat timing and hand-off of a trial build of the same design and flow ran beside its first
+90 minutes, so a whole clean run alone takes somewhat under 2 h 15 min. `make handoff` then took
+1,818 s beside `signoff run --release`, of which the view check (24 verdicts) 1,253 s.
 
 `build/` is a link to a folder under /var/cache on the development machines and a plain folder in CI.
 Every stage is keyed on a hash of its inputs' contents and runs with a pinned thread count.
@@ -117,11 +121,12 @@ run are in `runs/`, with the table of runs.
 
 - The tile's views keep the SDC's driving cell (`BUFx4`) on their data inputs, which
   `write_timing_model` counts into each input's checks while the level above adds its own driver's delay
-  again (up to 7.1 ps at the top's views, which are now written without it and read within +1.7 ps). The
-  tile's views read up to +4.8 ps more slack than flat timing (hold at SS into `u_tile_6`'s `req` pins),
-  against the check's 5 ps; a tile view written by hand without it read +2.8 ps there (hold at SS,
-  functional mode, the only pair tried). The top was built and signed off on these views, so writing
-  them without it means building the top again.
+  again (up to 7.1 ps at the top's views on the release 1.0.1 layout; they are now written without it
+  and read within +2.1 ps). The tile's views read up to +4.6 ps more slack than flat timing (hold at SS
+  into `u_tile_6`'s `rst` pin), against the check's 5 ps; on the release 1.0.1 layout a tile view
+  written by hand without it read +2.8 ps where the hand-off's read +4.8 ps (hold at SS, functional
+  mode, the only pair tried). Release 1.0.2 built the top again on the same views, as it changes only
+  what its own faults needed; writing the views without the driving cell means building the top again.
 - A view holds one clock-to-output table per arc, so the hand-off has two views a corner, and a timer
   that reads only one of them (say `tif_tile_SS.lib` for hold at SS) reads up to 26.7 ps too much slack.
   `signoff` times the top through one tile view a corner, so its hold at SS and TT and its setup at FF
@@ -152,6 +157,11 @@ run are in `runs/`, with the table of runs.
   inverted reload synchronizer stage (every change is still seen as one), and a shadow that loads while
   the toggle holds (only one tile's ready rises early, and the top's ready is the AND of all eight; the
   tile bench kills it in the tile's draw).
+- The top bench takes edge r of a clk reset from where the top samples `rst_n`, but edge g of a ring
+  reset from where it drives `ring_rst_n`. Its clk generator rounds the half period to 1 ps, so the
+  simulated clk period is 0.888 ns while the bench computes its windows with 0.888889 ns.
+- The reference model takes a clk reset as one call and refuses transfers from then on, so it has no
+  transfers at edges r + 1 and r + 2; the top bench checks those.
 - The tile bench runs its crossing cases with ring_clk sweeping every clk phase in 8 ps steps, but each
   toggle of a run sees only the phase that it lands on, and it derives the tile's ring and reset windows
   from the top's rules.
@@ -164,6 +174,7 @@ run are in `runs/`, with the table of runs.
   each group gap on top of a pitch. A tile's scan pair can sit up to 4 um east of the middle of its
   chain's stripe where other pins come first.
 - `signoff` asks that the bench's runs take under 40 s together. In the clean run of release 1.0.1 they
-  simulated in 1.8 s (top) and 1.8 s (tile), and the top's bench check took 165 s on a shared machine,
-  most of it the Verilator build.
+  simulated in 1.8 s (top) and 1.8 s (tile). In that of release 1.0.2, with `test=reset_load` added to
+  the top's, the bench check took 205 s (top) and 624 s (tile) on a shared machine, most of it the
+  Verilator builds; the simulated time of each run was not read out.
 
