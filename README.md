@@ -74,9 +74,10 @@ It runs the reference model's directed cases, `signoff run --only lock,design,be
 levels, the mutant draw on the top, the tile's flow through placement with the placed-design check,
 `signoff run --early` on the placed tile and on the top's synthesized netlist, the floorplan checker
 and its failing case, the four-state reset simulations, the tile bench's failing case and the failing
-case of the sign-off steps' verdict rule (`check-signoff-gate-fault`). A clean clone
-passed all eleven steps in 839 s at commit 06249cb (and in 853 s at commit 2e7add9 and 881 s at commit
-40ff88b), with an empty HOME and no other environment variable than the path.
+case of the sign-off steps' verdict rule (`check-signoff-gate-fault`). A clean clone of commit 0fbc97f
+(the design, flow and tests of release 1.0.2; later commits change documents and records only) passed
+all twelve steps in 985 s, with an empty HOME and no other environment variable than the path, beside
+the end of a `signoff run --release`.
 
 | target | what it does |
 |---|---|
